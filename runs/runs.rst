@@ -109,11 +109,21 @@ otherwise. Hold is at FF. Area is the standard-cell area without taps and fill.
      - 0
      - 0 router markers
      - 957 um2 own cells
+   * - tile-route-4
+     - tile
+     - placement to views with slew margins, smaller leaf clusters and a west-edge strap;
+       sign-off PASS
+     - +0.5 (sign-off), +18.7 (global route)
+     - 0
+     - +7.5 (sign-off), +9.5 (global route)
+     - 0
+     - 0 router markers
+     - 3,834 um2 placed, 56.2% at global route
 
 Records: `tile-synth-trials`_, `tile-place-1 and tile-place-2`_, `top-place-1`_,
 `tile-route-1`_, `top-route-1`_, `tile-clock-trials`_, `top-clock-trials`_,
-`tile-route-2`_, `top-route-2`_, `own-check-probes`_, `tile-route-3`_ and `top-route-3`_
-below.
+`tile-route-2`_, `top-route-2`_, `own-check-probes`_, `tile-route-3`_, `top-route-3`_ and
+`tile-route-4`_ below.
 
 tile-synth-trials
 -----------------
@@ -550,3 +560,86 @@ fails. The drop map of the own script:
 and the tile's, at its straps:
 
 .. image:: stage_tile_ir.png
+
+tile-route-4
+------------
+
+The tile from its power grid to its views, with three changes aimed at the misses of
+`tile-route-3`_, judged before detailed routing started.
+
+Slew. The 15 data pins over 320 ps at SS were loads of scan flops' QN nets, whose routed
+wires came out longer than the placement estimate. ``repair_design`` now runs with 15%
+slew and capacitance margins after placement, after the tree and at global routing. The
+worst data slew at global routing was 270.2 ps, inside the 272 ps that the margin aims at.
+
+Clock slew. The 11 clock pins over 60 ps at TT sat at the far end of two leaf nets (two
+flops 93.4 ps on ``clknet_leaf_28``, 28 sinks up to 60 um apart, with 16 ps at the
+driver). Leaves now take at most 24 flops within 40 um, and clock nets over 45 um get a
+buffer. At global routing the worst clock pin read 55.0 ps at SS (the flow has no TT
+corner), which left room for the routed wires.
+
+IR drop. The drop of 0.65% sat over the input buffers in the first 3 um of the west edge,
+2.7 um from the first M5 strap pair. One more pair now runs 0.3 um inside the core. The own
+IR script on the placed tile (parasitics estimated from the placement) read the worst
+drop in that band at 1.25 times full load as:
+
+.. list-table::
+   :header-rows: 1
+
+   * - West band, 1.25 times full load
+     - VDD
+     - VSS
+   * - tile-route-3 grid, placed
+     - 0.43%
+     - 0.41%
+   * - tile-route-4 grid, placed
+     - 0.27%
+     - 0.27%
+
+The worst drop of the placed tile lies at the clock gates, which drive their registers
+unbuffered until the tree is built, so only the band was compared.
+
+Global routing had no overflow (usage M2 63.4%, M3 55.2%, M4 61.8%, M5 31.7%, M6 40.4%,
+296,858 um of wire), setup +18.7 ps at SS and hold +9.5 ps at FF. Detailed routing took
+2,566 s on 8 threads and ended with no marker. On the extracted parasitics the flow read
+-23.8 ps at SS before the ECO, which moved 497 clock cells to SLVT and 22 cells of failing
+paths to LVT (+0.5 ps). No slew violation was left for it.
+
+Sign-off, whole run with the pending rows of the tile removed: **SIGNOFF PASS**, 28 checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - tile-route-3
+     - tile-route-4
+   * - IR drop (0.6%)
+     - 0.653% VDD, 0.620% VSS
+     - 0.544% VDD, 0.499% VSS
+   * - Clock pin slew at TT (60 ps)
+     - 93.4 ps, 11 pins over
+     - 44.9 ps, none over
+   * - Data slew at SS (320 ps)
+     - 345.7 ps, 15 pins over
+     - 307.7 ps, none over
+   * - Setup at SS, hold at FF
+     - +4.2 ps, +6.0 ps
+     - +0.5 ps, +7.5 ps
+   * - Mean clock arrival at SS
+     - 245.3 ps
+     - 254.7 ps
+
+Worst paths of the sign-off run::
+
+    func setup SS    0.5 ps  s1_image[28] -> container[5].alu.operand_a[13]
+                     5.8 ps  s1_image[59] -> container[11].alu.operand_a[13]
+                     8.0 ps  s1_image[23] -> container[4].alu.operand_a[14]
+    func hold FF     7.5 ps  s0_data[203] -> s1_data[237] (SI)
+                     7.7 ps  s0_data[204] -> s1_data[234] (SI)
+                     8.5 ps  hdr_in_data[380] -> s0_data[380]
+    shift setup SS   4364.7 ps  scan_lockup_7 -> scan_out[7]
+    shift hold FF    as func (the same three paths)
+
+The setup slack of 0.5 ps is the thinnest margin of the tile. It holds only while the
+flow repeats exactly, which it does at a fixed thread count.
+

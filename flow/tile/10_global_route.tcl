@@ -21,7 +21,7 @@ estimate_parasitics -global_routing
 report_placement build/stage_tile/10_global_route/before_repair.txt
 
 # repair with global-route parasitics
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -42,6 +42,7 @@ check_antennas -report_file build/stage_tile/10_global_route/antennas.txt
 # report
 estimate_parasitics -global_routing
 report_placement build/stage_tile/10_global_route/report.txt
+report_slews build/stage_tile/10_global_route/slews.txt
 report_clock_tree build/stage_tile/10_global_route/clock.txt
 report_corner_slack build/stage_tile/10_global_route/slack.txt
 report_checks -path_delay max -scenes ss -group_path_count 10 -format full_clock_expanded \

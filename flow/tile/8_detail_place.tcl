@@ -7,7 +7,9 @@ estimate_parasitics -placement
 
 # setup repair
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_design
+# slew and load are repaired 15% inside the limits, because routed wires came out longer
+# than the estimates and left 15 pins up to 8% over the slew limit at sign-off
+repair_design -slew_margin 15 -cap_margin 15
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -5,8 +5,9 @@ source flow/tile/reports.tcl
 # clock tree
 # LVT BUFx16f throughout, with the gates swapped to LVT ICGx2, because the whole design's
 # insertion limit leaves the top only about 300 ps to the tile's clock pin (runs record
-# tile-clock-trials). each leaf buffer takes up to 30 flops within 60 um: with 50 within
-# 80 um, 61 clock pins of the routed tile came to 93 ps at TT against the 60 ps limit.
+# tile-clock-trials). each leaf buffer takes up to 24 flops within 40 um. with 50 within
+# 80 um, 61 clock pins of the routed tile came to 93 ps at TT against the 60 ps limit,
+# and with 30 within 60 um 11 pins did, the flops at the far end of a leaf's wire.
 set block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
 foreach instance [$block getInsts] {
@@ -20,13 +21,13 @@ clock_tree_synthesis \
   -root_buf $tree_buffer \
   -buf_list $tree_buffer \
   -sink_clustering_enable \
-  -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 60 \
+  -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 40 \
   -repair_clock_nets
-# clock nets longer than 60 um get a buffer. the ungated registers' net, eight flops
+# clock nets longer than 45 um get a buffer. the ungated registers' net, eight flops
 # across the tile, otherwise reached 62 ps at SS on placement estimates and the clock pin
 # slew limit of 60 ps at TT after routing
-repair_clock_nets -max_wire_length 60
+repair_clock_nets -max_wire_length 45
 estimate_parasitics -placement
 detailed_placement
 
@@ -40,6 +41,7 @@ report_clock_tree build/stage_tile/9_clock_tree/clock_before_repair.txt
 # setup and hold repair at both corners
 # setup is repaired with 20 ps to spare, since the last run lost 53 ps from global
 # routing to extraction
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement
@@ -47,6 +49,7 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # report
+report_slews build/stage_tile/9_clock_tree/slews.txt
 report_placement build/stage_tile/9_clock_tree/report.txt
 report_clock_tree build/stage_tile/9_clock_tree/clock.txt
 report_corner_slack build/stage_tile/9_clock_tree/slack.txt

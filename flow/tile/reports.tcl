@@ -111,3 +111,26 @@ proc report_corner_slack {path} {
     }
   }
 }
+
+# slew against the sign-off limits
+# clock pins of registers against the 60 ps limit at TT. this flow holds SS and FF, so the
+# figure is the worst of those, at SS, which runs about a fifth slower than TT. data pins
+# follow, against the Liberty limit of 320 ps.
+proc report_slews {path} {
+  set file [open $path w]
+  set worst 0.0
+  set over 0
+  set count 0
+  foreach pin [sta::all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > 60.0} {
+      incr over
+    }
+    incr count
+  }
+  puts $file [format "clock pins %d, worst slew %.1f ps, %d over 60 ps" $count $worst $over]
+  close $file
+  report_check_types -max_slew -max_capacitance >> $path
+  report_check_types -max_slew -max_capacitance -violators >> $path
+}

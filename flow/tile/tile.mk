@@ -128,7 +128,7 @@ tile-abstract: tile-eco
 		TILE_VT="$(TILE_ECO_VT)" TILE_CORNER=$$corner TILE_IDEAL_DRIVERS=1 \
 		STAGE_VARS="TILE_VT TILE_CORNER TILE_IDEAL_DRIVERS" \
 		$(TILE_STAGE) $$lef -o $(TILE_BUILD)/stage_tile_$${view#*:}.lib $(TILE_BUILD)/abstract_$$corner \
-			flow/tile/abstract.tcl $(TILE_SHARED) $(TILE_BUILD)/13_eco.odb \
+			flow/tile/abstract.tcl flow/views.tcl $(TILE_SHARED) $(TILE_BUILD)/13_eco.odb \
 			$(TILE_BUILD)/13_eco_$$corner.spef || exit 1; \
 	done
 
@@ -145,4 +145,4 @@ tile-early: tile-place
 		--out $(TILE_BUILD)/early
 
 tile-signoff: tile-views
-	signoff run signoff/stage_tile.toml --out $(TILE_BUILD)/signoff
+	signoff run signoff/stage_tile.toml $(SIGNOFF_FLAGS) --out $(TILE_BUILD)/signoff
