@@ -7,11 +7,14 @@ export NUM_CORES ?= 4
 # the hand-off views of both levels: GDS, LEF, Liberty at three corners, netlists and
 # parasitics under build/stage_tile and build/action_pipeline. the constraints are the
 # committed files in constraints/, which select the mode from SIGNOFF_MODE.
-all: tile-views top-gds
+all: tile-views top-gds top-abstract
 
 -include flow/tile/tile.mk
 -include flow/top/top.mk
+-include flow/views.mk
 -include signoff/scripts/scripts.mk
+-include signoff/scripts/bist_netlist.mk
+-include signoff/scripts/scan_capture.mk
 
 place: tile-place top-place
 
@@ -29,13 +32,16 @@ model:
 ci:
 	bash tests/ci.sh
 
-# every level from the netlist to GDS, the sign-off command on both and the own scripts.
-# each part runs even when one before it fails, and the target fails if any did.
+# every level from the netlist to GDS, the sign-off command on both, the own scripts and
+# the check of the hand-off views against the manifest. the tile's sign-off runs beside
+# the top's flow, and the top's beside the own scripts. each part runs even when one
+# before it fails, and the target fails if any did. SIGNOFF_FLAGS passes --release or
+# --record to the sign-off command.
 signoff:
 	status=0; \
-	for target in tile-signoff top-signoff own-checks; do \
-		$(MAKE) --no-print-directory $$target || status=1; \
-	done; \
+	$(MAKE) --no-print-directory -k -j2 tile-signoff top-gds || status=1; \
+	$(MAKE) --no-print-directory -k -j2 top-signoff own-checks || status=1; \
+	$(MAKE) --no-print-directory manifest-check || status=1; \
 	exit $$status
 
 clean:

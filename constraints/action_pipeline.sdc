@@ -78,7 +78,11 @@ if {$mode eq "mbist"} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# views for the chip are written with ideal drivers, because a driving cell on clk would
+# be counted into every arc of the block's timing model
+if {![info exists ::env(TOP_IDEAL_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # header ports
@@ -114,10 +118,12 @@ set_output_delay {*}$core_outside -max [expr {0.45 * $period}] $scan_outputs
 set_output_delay {*}$core_outside -min 0 $scan_outputs
 if {$mode eq "flow"} {
   # scan_en switches only in scan, where the clock period is 10 ns, twelve core periods.
-  # the flow times it over those twelve periods, without a hold check, so that its
-  # spread to every scan flop and tile is buffered for the scan clock only.
+  # the flow times its setup over those twelve periods, so that its spread to every scan
+  # flop and tile is buffered for the scan clock only, and keeps its hold check at the
+  # launch edge, as the shift mode has it. the hold multiplier counts capture periods,
+  # which are two core periods at the AXI registers.
   set_multicycle_path 12 -setup -from [get_ports scan_en]
-  set_false_path -hold -from [get_ports scan_en]
+  set_multicycle_path 11 -hold -end -from [get_ports scan_en]
   # chain hops leave each tile through its lockup latch on the falling edge and matter
   # only at the scan clock, where the shift mode times them, so the flow does not repair
   # their setup at the core period. the tile is a leaf cell here, so its pins are named.

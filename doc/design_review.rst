@@ -1,11 +1,14 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only
-the requirements and the plan. Each row gives a failing case that they worked through the
-plan, its severity, the fix that the plan took, and the testbench run (``test=NAME`` of the
-top-level bench) or flow run that covers it. Rows S1 to S4 come from a second reading of
-the plan against the requirements.
+Before design work began, the plan was read against the requirements. Concrete cases
+were worked through the plan, its budgets were recomputed, and only faults that a failing
+case could show were kept. Each row gives that case, its severity, the fix that the plan
+took, and the testbench run (``test=NAME`` of the top-level bench) or flow run that covers
+it. Rows S1 to S4 come from a second reading of the plan against the requirements. Rows
+C1 to C7 come from a reading of the routed design of both levels against its first whole
+sign-off runs (tile-route-3 and top-route-3), and their last column names the runs that
+show the fix.
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +159,63 @@ the plan against the requirements.
        interface specification requires the parser and deparser to clock their flip-flops at
        that arrival, which the hand-off SDC states.
      - sign-off port budgets and clocks (port register skew)
+   * - C1
+     - The top's ``flow`` constraints pair the 12-cycle setup multicycle on ``scan_en`` with
+       a false path for hold, so no stage repairs the hold of ``scan_en``, and sign-off in
+       ``shift`` finds 87 endpoints up to 51 ps short at the AXI registers' SE pins.
+     - serious
+     - The ``flow`` mode keeps the hold check at the launch edge (``-hold 11 -end``, since
+       the AXI registers' period is two core periods there), and the hold repair after the
+       tree and at global routing runs in a session of the ``shift`` mode at FF and at SS
+       as well. The tile's constraints already held the check.
+     - top-route-4 and later: sign-off ``shift`` hold met at SS, TT and FF at both levels
+   * - C2
+     - The tile leaves 15 data pins over 320 ps at SS and 11 clock pins over 60 ps at TT to
+       a routed ECO that cannot add cells.
+     - serious
+     - ``repair_design`` keeps 15% slew and capacitance margin after placement, after the
+       tree and at global routing. Leaves take at most 24 flops within 40 um, and clock
+       nets over 45 um get a buffer. Both figures are read at global routing.
+     - tile-route-4: 270.2 ps and 55.0 ps (SS) at global routing, 307.7 ps and 44.9 ps (TT)
+       at sign-off
+   * - C3
+     - Whenever the ECO added cells, the detailed router stopped with DRT-1231 on a pin
+       that no change touched, at both levels.
+     - serious
+     - Reproduced on a copy of the routed tile with one buffer far from the flop, and
+       with no change at all: the router cuts a wire on a gcell line over its own pin and
+       a later work area holds none of that pin's access points. Destroying the wires of
+       every net so cut lets one buffer route clean (``unroute_split_pins``). The repair
+       also runs before detailed routing with margins (C1, C2), so the routed ECO stages
+       had only thresholds to change.
+     - tile-eco-probe
+   * - C4
+     - The tile drops 0.653% (VDD) against 0.6% over the band of input buffers on the west
+       edge, 2.7 um from the first M5 strap pair.
+     - serious
+     - One more M5 strap pair runs 0.3 um inside the west edge. The own IR script on the
+       placed tile judged it before routing (0.43% to 0.27% in the band at 1.25 times).
+     - tile-route-4: 0.544% (VDD) and 0.499% (VSS) at sign-off
+   * - C5
+     - The top drops 3.98% (VDD) and 4.12% (VSS) against 1.8% in the spine, where the rows
+       between the SRAM halos and tile 0's keep-away have no strap.
+     - serious
+     - The top's straps come within 1 um of tiles 0 and 7 on the spine's side (half a
+       channel elsewhere), so the spine's last columns reach an M5 strap and M7. M7 straps
+       run every 5.4 um, and M8 and M9 straps are 1.8 um wide at a 6 um pitch a net.
+     - top-route-4, top-route-5
+   * - C6
+     - The top's register tree is aimed a constant 30 ps ahead of the tiles' registers, a
+       figure measured on one run.
+     - moderate
+     - The flow's final stage fails when the hops into tile 0 and out of tile 7 keep less
+       than 10 ps of setup slack at SS or hold slack at FF, and reports them at global
+       routing.
+     - top-route-4: +418.7 and +307.0 ps setup at SS, +26.5 and +38.9 ps hold at FF
+   * - C7
+     - No whole sign-off run has read the pending list, and ``make signoff`` has never run
+       from a clean checkout.
+     - serious
+     - ``make signoff`` runs from a clean checkout with ``build/`` linked to an empty folder.
+     - signoff-clean-1
+

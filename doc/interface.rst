@@ -442,7 +442,10 @@ AXI reset (``s_axi_aresetn``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The AXI reset clears IRQ_STATUS and IRQ_ENABLE, drops every unanswered transfer (no
-response is given for it) and holds the ready signals at 0. The core discards every host
+response is given for it) and holds the ready signals at 0. It reaches IRQ_STATUS and
+IRQ_ENABLE through its synchronizer and two plain stages, so ``update_irq`` is undefined
+for the first four AXI cycles after ``s_axi_aresetn`` falls, and 0 from then on until a
+bit of IRQ_ENABLE and the same bit of IRQ_STATUS are set again. The core discards every host
 request that it has not yet served, and every response that it has not yet delivered,
 before the ready signals rise. A request that the core has already served stays done. An
 update completion that occurs while the AXI domain is in reset does not set IRQ_STATUS,

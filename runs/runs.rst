@@ -122,8 +122,8 @@ otherwise. Hold is at FF. Area is the standard-cell area without taps and fill.
 
 Records: `tile-synth-trials`_, `tile-place-1 and tile-place-2`_, `top-place-1`_,
 `tile-route-1`_, `top-route-1`_, `tile-clock-trials`_, `top-clock-trials`_,
-`tile-route-2`_, `top-route-2`_, `own-check-probes`_, `tile-route-3`_, `top-route-3`_ and
-`tile-route-4`_ below.
+`tile-route-2`_, `top-route-2`_, `own-check-probes`_, `tile-route-3`_, `top-route-3`_,
+`tile-route-4`_ and `tile-eco-probe`_ below.
 
 tile-synth-trials
 -----------------
@@ -643,3 +643,62 @@ Worst paths of the sign-off run::
 The setup slack of 0.5 ps is the thinnest margin of the tile. It holds only while the
 flow repeats exactly, which it does at a fixed thread count.
 
+tile-eco-probe
+--------------
+
+The ECO sequence ran on a copy of the routed tile of `tile-route-3`_ with a single BUFx2 on
+``_07841_`` at (17.0, 14.3) um, about 70 um from the flop that stopped that run. Fillers
+were removed, the buffer's two nets lost their wires, and detailed routing ran with the
+detailed-route stage's settings on 4 threads. Detailed placement moved no other cell. The
+router stopped in its third iteration on the same pin, and it stopped there again with no
+buffer at all:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 396.
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [ERROR DRT-1231] Pin container\[17\].alu.operand_b\[11\]$_DFF_P_/SI does not have access point
+
+The wire of ``_00100_`` reaches SI on the flop's M2 pin shape (x 80.819 to 80.942 um) and
+was cut by the router at x = 80.940 um, a gcell line. The third iteration's work areas are
+7 gcells wide and shifted by 5, so one of them begins on that line. It takes in the pin
+under the wire's end but none of its access points, which lie at x = 80.865 um (M1) and
+80.937 um. The flop's place, orientation and preferred access points are the same before
+and after the change, so the fault lies in the router and not in the edit. Each router run
+on the unchanged wires reports 396 metal spacing violations between clock nets and the
+rails on M1 and M2, and the first three iterations do not reroute existing wires, so every
+run reaches the third iteration. The routed tile holds 22 nets cut in this way over one of
+their own pins (SI, SE and D of SDFHx1), and the top's final layout of `top-route-3`_ holds
+5, among them ``u_header_input.stamp_data[238]$_DFF_P_/D``, the pin that stopped the top's
+hold ECO.
+
+Destroying the wires of those nets too before routing (``unroute_split_pins`` in
+``flow/tile/eco_probe.tcl``) lets them route again on their stored guides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Violations after iterations 0 to 4
+     - Result
+     - Detailed route (s)
+   * - one buffer
+     - 396, 396, stop
+     - DRT-1231
+     - 1,874
+   * - no change
+     - 396, 396, stop
+     - DRT-1231
+     - 1,864
+   * - one buffer, 22 cut nets unrouted
+     - 423, 400, 396, 12, 0
+     - clean, no net unrouted
+     - 2,400
+
+The times were taken at 4 threads while other routing ran on the machine. An ECO route
+visits every work area in its first two iterations, so even one buffer costs as long as a
+full route. The routed ECO database was neither extracted nor timed, the rerouted clock
+nets were not held to the clock targets, the cause of the 396 violations was not found,
+and the top was not routed again. After the ECO route the tile held 14 new cut nets, so
+the procedure must run in every ECO round. The flow's ECO stages still change thresholds
+only, because after `tile-route-4`_ and top-route-4 they had nothing to add.

@@ -137,46 +137,47 @@ reason = "the top's flops are swapped for scan flops and stitched into the chain
 
 # supply bumps
 # 16 um pads on a 50 um grid from (25 um, 25 um), VDD where the column and row numbers
-# add up to an even number and VSS elsewhere. each pad is fed at three points on each of
-# the two M9 straps of its net beneath it (2.5 um west and 7.5 um east of a VDD pad's
-# centre, the mirror for VSS). a larger die adds bumps to this list.
+# add up to an even number and VSS elsewhere. each pad is fed at three points, 6 um apart
+# in y, on each M9 strap of its net within 8 um of its centre (two or three straps at the
+# 6 um pitch). make top-power-sources writes this table from the grid, and a larger die
+# adds bumps to it.
 [power]
 sources.VDD = [
-  ["M9", 22.5, 19.0], ["M9", 22.5, 25.0], ["M9", 22.5, 31.0], ["M9", 32.5, 19.0], ["M9", 32.5, 25.0], ["M9", 32.5, 31.0],
-  ["M9", 122.5, 19.0], ["M9", 122.5, 25.0], ["M9", 122.5, 31.0], ["M9", 132.5, 19.0], ["M9", 132.5, 25.0], ["M9", 132.5, 31.0],
-  ["M9", 222.5, 19.0], ["M9", 222.5, 25.0], ["M9", 222.5, 31.0], ["M9", 232.5, 19.0], ["M9", 232.5, 25.0], ["M9", 232.5, 31.0],
-  ["M9", 322.5, 19.0], ["M9", 322.5, 25.0], ["M9", 322.5, 31.0], ["M9", 332.5, 19.0], ["M9", 332.5, 25.0], ["M9", 332.5, 31.0],
-  ["M9", 422.5, 19.0], ["M9", 422.5, 25.0], ["M9", 422.5, 31.0], ["M9", 432.5, 19.0], ["M9", 432.5, 25.0], ["M9", 432.5, 31.0],
-  ["M9", 522.5, 19.0], ["M9", 522.5, 25.0], ["M9", 522.5, 31.0], ["M9", 532.5, 19.0], ["M9", 532.5, 25.0], ["M9", 532.5, 31.0],
-  ["M9", 72.5, 69.0], ["M9", 72.5, 75.0], ["M9", 72.5, 81.0], ["M9", 82.5, 69.0], ["M9", 82.5, 75.0], ["M9", 82.5, 81.0],
-  ["M9", 172.5, 69.0], ["M9", 172.5, 75.0], ["M9", 172.5, 81.0], ["M9", 182.5, 69.0], ["M9", 182.5, 75.0], ["M9", 182.5, 81.0],
-  ["M9", 272.5, 69.0], ["M9", 272.5, 75.0], ["M9", 272.5, 81.0], ["M9", 282.5, 69.0], ["M9", 282.5, 75.0], ["M9", 282.5, 81.0],
-  ["M9", 372.5, 69.0], ["M9", 372.5, 75.0], ["M9", 372.5, 81.0], ["M9", 382.5, 69.0], ["M9", 382.5, 75.0], ["M9", 382.5, 81.0],
-  ["M9", 472.5, 69.0], ["M9", 472.5, 75.0], ["M9", 472.5, 81.0], ["M9", 482.5, 69.0], ["M9", 482.5, 75.0], ["M9", 482.5, 81.0],
-  ["M9", 22.5, 119.0], ["M9", 22.5, 125.0], ["M9", 32.5, 119.0], ["M9", 32.5, 125.0],
-  ["M9", 122.5, 119.0], ["M9", 122.5, 125.0], ["M9", 132.5, 119.0], ["M9", 132.5, 125.0],
-  ["M9", 222.5, 119.0], ["M9", 222.5, 125.0], ["M9", 232.5, 119.0], ["M9", 232.5, 125.0],
-  ["M9", 322.5, 119.0], ["M9", 322.5, 125.0], ["M9", 332.5, 119.0], ["M9", 332.5, 125.0],
-  ["M9", 422.5, 119.0], ["M9", 422.5, 125.0], ["M9", 432.5, 119.0], ["M9", 432.5, 125.0],
-  ["M9", 522.5, 119.0], ["M9", 522.5, 125.0], ["M9", 532.5, 119.0], ["M9", 532.5, 125.0],
+  ["M9", 22.5, 19.0], ["M9", 22.5, 25.0], ["M9", 22.5, 31.0], ["M9", 28.5, 19.0], ["M9", 28.5, 25.0], ["M9", 28.5, 31.0],
+  ["M9", 118.5, 19.0], ["M9", 118.5, 25.0], ["M9", 118.5, 31.0], ["M9", 124.5, 19.0], ["M9", 124.5, 25.0], ["M9", 124.5, 31.0], ["M9", 130.5, 19.0], ["M9", 130.5, 25.0], ["M9", 130.5, 31.0],
+  ["M9", 220.5, 19.0], ["M9", 220.5, 25.0], ["M9", 220.5, 31.0], ["M9", 226.5, 19.0], ["M9", 226.5, 25.0], ["M9", 226.5, 31.0], ["M9", 232.5, 19.0], ["M9", 232.5, 25.0], ["M9", 232.5, 31.0],
+  ["M9", 322.5, 19.0], ["M9", 322.5, 25.0], ["M9", 322.5, 31.0], ["M9", 328.5, 19.0], ["M9", 328.5, 25.0], ["M9", 328.5, 31.0],
+  ["M9", 418.5, 19.0], ["M9", 418.5, 25.0], ["M9", 418.5, 31.0], ["M9", 424.5, 19.0], ["M9", 424.5, 25.0], ["M9", 424.5, 31.0], ["M9", 430.5, 19.0], ["M9", 430.5, 25.0], ["M9", 430.5, 31.0],
+  ["M9", 520.5, 19.0], ["M9", 520.5, 25.0], ["M9", 520.5, 31.0], ["M9", 526.5, 19.0], ["M9", 526.5, 25.0], ["M9", 526.5, 31.0], ["M9", 532.5, 19.0], ["M9", 532.5, 25.0], ["M9", 532.5, 31.0],
+  ["M9", 70.5, 69.0], ["M9", 70.5, 75.0], ["M9", 70.5, 81.0], ["M9", 76.5, 69.0], ["M9", 76.5, 75.0], ["M9", 76.5, 81.0], ["M9", 82.5, 69.0], ["M9", 82.5, 75.0], ["M9", 82.5, 81.0],
+  ["M9", 172.5, 69.0], ["M9", 172.5, 75.0], ["M9", 172.5, 81.0], ["M9", 178.5, 69.0], ["M9", 178.5, 75.0], ["M9", 178.5, 81.0],
+  ["M9", 268.5, 69.0], ["M9", 268.5, 75.0], ["M9", 268.5, 81.0], ["M9", 274.5, 69.0], ["M9", 274.5, 75.0], ["M9", 274.5, 81.0], ["M9", 280.5, 69.0], ["M9", 280.5, 75.0], ["M9", 280.5, 81.0],
+  ["M9", 370.5, 69.0], ["M9", 370.5, 75.0], ["M9", 370.5, 81.0], ["M9", 376.5, 69.0], ["M9", 376.5, 75.0], ["M9", 376.5, 81.0], ["M9", 382.5, 69.0], ["M9", 382.5, 75.0], ["M9", 382.5, 81.0],
+  ["M9", 472.5, 69.0], ["M9", 472.5, 75.0], ["M9", 472.5, 81.0], ["M9", 478.5, 69.0], ["M9", 478.5, 75.0], ["M9", 478.5, 81.0],
+  ["M9", 22.5, 119.0], ["M9", 22.5, 125.0], ["M9", 28.5, 119.0], ["M9", 28.5, 125.0],
+  ["M9", 118.5, 119.0], ["M9", 118.5, 125.0], ["M9", 124.5, 119.0], ["M9", 124.5, 125.0], ["M9", 130.5, 119.0], ["M9", 130.5, 125.0],
+  ["M9", 220.5, 119.0], ["M9", 220.5, 125.0], ["M9", 226.5, 119.0], ["M9", 226.5, 125.0], ["M9", 232.5, 119.0], ["M9", 232.5, 125.0],
+  ["M9", 322.5, 119.0], ["M9", 322.5, 125.0], ["M9", 328.5, 119.0], ["M9", 328.5, 125.0],
+  ["M9", 418.5, 119.0], ["M9", 418.5, 125.0], ["M9", 424.5, 119.0], ["M9", 424.5, 125.0], ["M9", 430.5, 119.0], ["M9", 430.5, 125.0],
+  ["M9", 520.5, 119.0], ["M9", 520.5, 125.0], ["M9", 526.5, 119.0], ["M9", 526.5, 125.0], ["M9", 532.5, 119.0], ["M9", 532.5, 125.0],
 ]
 sources.VSS = [
-  ["M9", 67.5, 19.0], ["M9", 67.5, 25.0], ["M9", 67.5, 31.0], ["M9", 77.5, 19.0], ["M9", 77.5, 25.0], ["M9", 77.5, 31.0],
-  ["M9", 167.5, 19.0], ["M9", 167.5, 25.0], ["M9", 167.5, 31.0], ["M9", 177.5, 19.0], ["M9", 177.5, 25.0], ["M9", 177.5, 31.0],
-  ["M9", 267.5, 19.0], ["M9", 267.5, 25.0], ["M9", 267.5, 31.0], ["M9", 277.5, 19.0], ["M9", 277.5, 25.0], ["M9", 277.5, 31.0],
-  ["M9", 367.5, 19.0], ["M9", 367.5, 25.0], ["M9", 367.5, 31.0], ["M9", 377.5, 19.0], ["M9", 377.5, 25.0], ["M9", 377.5, 31.0],
-  ["M9", 467.5, 19.0], ["M9", 467.5, 25.0], ["M9", 467.5, 31.0], ["M9", 477.5, 19.0], ["M9", 477.5, 25.0], ["M9", 477.5, 31.0],
-  ["M9", 17.5, 69.0], ["M9", 17.5, 75.0], ["M9", 17.5, 81.0], ["M9", 27.5, 69.0], ["M9", 27.5, 75.0], ["M9", 27.5, 81.0],
-  ["M9", 117.5, 69.0], ["M9", 117.5, 75.0], ["M9", 117.5, 81.0], ["M9", 127.5, 69.0], ["M9", 127.5, 75.0], ["M9", 127.5, 81.0],
-  ["M9", 217.5, 69.0], ["M9", 217.5, 75.0], ["M9", 217.5, 81.0], ["M9", 227.5, 69.0], ["M9", 227.5, 75.0], ["M9", 227.5, 81.0],
-  ["M9", 317.5, 69.0], ["M9", 317.5, 75.0], ["M9", 317.5, 81.0], ["M9", 327.5, 69.0], ["M9", 327.5, 75.0], ["M9", 327.5, 81.0],
-  ["M9", 417.5, 69.0], ["M9", 417.5, 75.0], ["M9", 417.5, 81.0], ["M9", 427.5, 69.0], ["M9", 427.5, 75.0], ["M9", 427.5, 81.0],
-  ["M9", 517.5, 69.0], ["M9", 517.5, 75.0], ["M9", 517.5, 81.0], ["M9", 527.5, 69.0], ["M9", 527.5, 75.0], ["M9", 527.5, 81.0],
-  ["M9", 67.5, 119.0], ["M9", 67.5, 125.0], ["M9", 77.5, 119.0], ["M9", 77.5, 125.0],
-  ["M9", 167.5, 119.0], ["M9", 167.5, 125.0], ["M9", 177.5, 119.0], ["M9", 177.5, 125.0],
-  ["M9", 267.5, 119.0], ["M9", 267.5, 125.0], ["M9", 277.5, 119.0], ["M9", 277.5, 125.0],
-  ["M9", 367.5, 119.0], ["M9", 367.5, 125.0], ["M9", 377.5, 119.0], ["M9", 377.5, 125.0],
-  ["M9", 467.5, 119.0], ["M9", 467.5, 125.0], ["M9", 477.5, 119.0], ["M9", 477.5, 125.0],
+  ["M9", 67.5, 19.0], ["M9", 67.5, 25.0], ["M9", 67.5, 31.0], ["M9", 73.5, 19.0], ["M9", 73.5, 25.0], ["M9", 73.5, 31.0], ["M9", 79.5, 19.0], ["M9", 79.5, 25.0], ["M9", 79.5, 31.0],
+  ["M9", 169.5, 19.0], ["M9", 169.5, 25.0], ["M9", 169.5, 31.0], ["M9", 175.5, 19.0], ["M9", 175.5, 25.0], ["M9", 175.5, 31.0], ["M9", 181.5, 19.0], ["M9", 181.5, 25.0], ["M9", 181.5, 31.0],
+  ["M9", 271.5, 19.0], ["M9", 271.5, 25.0], ["M9", 271.5, 31.0], ["M9", 277.5, 19.0], ["M9", 277.5, 25.0], ["M9", 277.5, 31.0],
+  ["M9", 367.5, 19.0], ["M9", 367.5, 25.0], ["M9", 367.5, 31.0], ["M9", 373.5, 19.0], ["M9", 373.5, 25.0], ["M9", 373.5, 31.0], ["M9", 379.5, 19.0], ["M9", 379.5, 25.0], ["M9", 379.5, 31.0],
+  ["M9", 469.5, 19.0], ["M9", 469.5, 25.0], ["M9", 469.5, 31.0], ["M9", 475.5, 19.0], ["M9", 475.5, 25.0], ["M9", 475.5, 31.0], ["M9", 481.5, 19.0], ["M9", 481.5, 25.0], ["M9", 481.5, 31.0],
+  ["M9", 19.5, 69.0], ["M9", 19.5, 75.0], ["M9", 19.5, 81.0], ["M9", 25.5, 69.0], ["M9", 25.5, 75.0], ["M9", 25.5, 81.0], ["M9", 31.5, 69.0], ["M9", 31.5, 75.0], ["M9", 31.5, 81.0],
+  ["M9", 121.5, 69.0], ["M9", 121.5, 75.0], ["M9", 121.5, 81.0], ["M9", 127.5, 69.0], ["M9", 127.5, 75.0], ["M9", 127.5, 81.0],
+  ["M9", 217.5, 69.0], ["M9", 217.5, 75.0], ["M9", 217.5, 81.0], ["M9", 223.5, 69.0], ["M9", 223.5, 75.0], ["M9", 223.5, 81.0], ["M9", 229.5, 69.0], ["M9", 229.5, 75.0], ["M9", 229.5, 81.0],
+  ["M9", 319.5, 69.0], ["M9", 319.5, 75.0], ["M9", 319.5, 81.0], ["M9", 325.5, 69.0], ["M9", 325.5, 75.0], ["M9", 325.5, 81.0], ["M9", 331.5, 69.0], ["M9", 331.5, 75.0], ["M9", 331.5, 81.0],
+  ["M9", 421.5, 69.0], ["M9", 421.5, 75.0], ["M9", 421.5, 81.0], ["M9", 427.5, 69.0], ["M9", 427.5, 75.0], ["M9", 427.5, 81.0],
+  ["M9", 517.5, 69.0], ["M9", 517.5, 75.0], ["M9", 517.5, 81.0], ["M9", 523.5, 69.0], ["M9", 523.5, 75.0], ["M9", 523.5, 81.0], ["M9", 529.5, 69.0], ["M9", 529.5, 75.0], ["M9", 529.5, 81.0],
+  ["M9", 67.5, 119.0], ["M9", 67.5, 125.0], ["M9", 73.5, 119.0], ["M9", 73.5, 125.0], ["M9", 79.5, 119.0], ["M9", 79.5, 125.0],
+  ["M9", 169.5, 119.0], ["M9", 169.5, 125.0], ["M9", 175.5, 119.0], ["M9", 175.5, 125.0], ["M9", 181.5, 119.0], ["M9", 181.5, 125.0],
+  ["M9", 271.5, 119.0], ["M9", 271.5, 125.0], ["M9", 277.5, 119.0], ["M9", 277.5, 125.0],
+  ["M9", 367.5, 119.0], ["M9", 367.5, 125.0], ["M9", 373.5, 119.0], ["M9", 373.5, 125.0], ["M9", 379.5, 119.0], ["M9", 379.5, 125.0],
+  ["M9", 469.5, 119.0], ["M9", 469.5, 125.0], ["M9", 475.5, 119.0], ["M9", 475.5, 125.0], ["M9", 481.5, 119.0], ["M9", 481.5, 125.0],
 ]
 
 [files]

@@ -43,6 +43,23 @@ top = "stage_tile_tb"
 files = ["tb/pipeline_model.sv", "tb/stage_tile_tb.sv"]
 plusargs = ["+test=directed", "+test=reset", "+test=random"]
 
+# views handed to chip integration, copied by flow/views.sh with a first comment line
+[[rebuilt]]
+committed = "views/stage_tile.lef"
+built = "build/stage_tile/stage_tile.lef"
+
+[[rebuilt]]
+committed = "views/stage_tile_slow.lib"
+built = "build/stage_tile/stage_tile_slow.lib"
+
+[[rebuilt]]
+committed = "views/stage_tile_typical.lib"
+built = "build/stage_tile/stage_tile_typical.lib"
+
+[[rebuilt]]
+committed = "views/stage_tile_fast.lib"
+built = "build/stage_tile/stage_tile_fast.lib"
+
 [files]
 synth = "build/stage_tile/1_synth.v"
 odb = "$layout_odb"

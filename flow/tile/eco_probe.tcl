@@ -1,10 +1,8 @@
 # wires cut over their own pins
-# the detailed router cuts a wire where it crosses the edge of a work area, which always
-# lies on a gcell line. where the cut falls on a pin shape of the wire's own net (the M2
-# shapes of SI, SE and D on SDFHx1), a later router run that puts the edge there takes the
-# pin into the area beside it, which holds none of its access points, and stops with
-# DRT-1231. the wires of such nets are destroyed before an ECO routes, so that they are
-# routed again on their stored guides.
+# destroy the wires of every net that the router cut on a gcell line over one of the net's
+# own pins (the M2 shapes of SI, SE and D on SDFHx1) before an ECO routes. a later router
+# run whose work area begins on that line takes in the pin without any of its access
+# points and stops with DRT-1231.
 proc unroute_split_pins {} {
   set block [ord::get_db_block]
   set grid [$block getGCellGrid]

@@ -41,5 +41,6 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -
   > $report_dir/hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   >> $report_dir/report.txt
+check_hops $report_dir/hops_ss.txt ss
 
 write_db build/action_pipeline/11_global_route_setup.odb

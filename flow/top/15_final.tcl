@@ -37,3 +37,9 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
   > $report_dir/setup_paths_$corner.txt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 \
   > $report_dir/hold_paths_$corner.txt
+
+# hops into tile 0 and out of tile 7
+set missed [check_hops $report_dir/hops_$corner.txt $corner]
+if {[llength $missed]} {
+  error "the hop [join $missed { and }] keeps less than $::env(TOP_HOP_MARGIN) ps at $corner"
+}

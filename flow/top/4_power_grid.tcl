@@ -11,21 +11,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # rails on M1 and M2 follow the rows, M5 and M6 straps feed them as in the tile, and
 # M7, M8 and M9 carry the supply from the bumps. M8 and M9 cover the whole die. the
 # M8 to M9 and M6 to M7 cuts are spread to the kit's via spacing.
-# bumps sit on a 50 um grid from (25 um, 25 um), VDD and VSS alternating. the M9 straps
-# run at a 10 um pitch with VDD 2.5 um west and VSS 2.5 um east of every bump column,
-# so that each 16 um pad covers two straps of its own net.
+# bumps sit on a 50 um grid from (25 um, 25 um), VDD and VSS alternating. M8 and M9
+# straps are 1.8 um wide, near the deck's 2 um limit, 1.2 um apart and 6 um pitch for each
+# net, and M7 straps run every 5.4 um: with 1.6 um straps at 10 um and M7 at 10.8 um the
+# tiles' pins dropped 3.3% at sign-off, most of it across the mesh between the bumps.
+# every 16 um pad covers at least two M9 straps of its own net.
 set block [ord::get_db_block]
 set core_x [expr {double([[$block getCoreArea] xMin]) / [$block getDbUnitsPerMicron]}]
-set bump_offset [expr {fmod(22.5 - $core_x, 10.0)}]
+set bump_offset [expr {fmod(22.5 - $core_x, 6.0)}]
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0 \
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.512 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 2.0 \
   -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset $bump_offset \
+add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing 1.2 -pitch 6.0 -offset $bump_offset \
   -starts_with POWER -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -36,13 +38,31 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # tiles
 # the tile's supply pins are its M6 straps. the top's M7 straps cross every one of them,
-# in both rows, whatever the rows' pitch. the top's own straps keep half a channel away
-# from the tiles' west and east edges, because the tile pins there lie on M4 and M6 at
-# heights that the top's M5 and M6 straps would cover.
+# in both rows, whatever the rows' pitch. in the channels between tiles the top's own
+# straps keep half a channel away from the tiles' edges, because the hops there run
+# straight between pins on M4 and M6 that the top's M5 and M6 straps would cover. on the
+# spine's side of tiles 0 and 7 they come within 1 um, so that the spine's rows beside
+# the tiles reach an M5 strap and the M7 strap above them: with half a channel there the
+# last 12 um of the spine hung on one M5 strap and dropped 4% at sign-off.
 set edge_clearance [expr {$::env(TOP_CHANNEL) / 2.0}]
-define_pdn_grid -name tiles -macro -cells stage_tile -voltage_domains CORE -grid_over_pg_pins \
-  -halo [list $edge_clearance 0 $edge_clearance 0]
-add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+set spine_clearance 1.0
+set spine_tiles {}
+set channel_tiles {}
+foreach instance [[ord::get_db_block] getInsts] {
+  if {[[$instance getMaster] getName] eq "stage_tile"} {
+    if {[$instance getName] in {u_tile0 u_tile7}} {
+      lappend spine_tiles [$instance getName]
+    } else {
+      lappend channel_tiles [$instance getName]
+    }
+  }
+}
+define_pdn_grid -name spine_tiles -macro -instances $spine_tiles -voltage_domains CORE \
+  -grid_over_pg_pins -halo [list $spine_clearance 0 $edge_clearance 0]
+add_pdn_connect -grid spine_tiles -layers {M6 M7} -cut_pitch 0.078
+define_pdn_grid -name channel_tiles -macro -instances $channel_tiles -voltage_domains CORE \
+  -grid_over_pg_pins -halo [list $edge_clearance 0 $edge_clearance 0]
+add_pdn_connect -grid channel_tiles -layers {M6 M7} -cut_pitch 0.078
 
 # staging SRAMs
 # the SRAM's supply pins are M4 rails across its width, which M5 straps collect

@@ -109,6 +109,56 @@ proc stage_report {path} {
         [expr {$side eq "max" ? "setup" : "hold"}] $slack $total]
     }
   }
-  clock_figures $file
+  # with test_mode held at 1 OpenSTA passes no edge through a clock gate, so the gated
+  # registers have no arrival in the shift mode
+  if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "shift"} {
+    puts $file "clock figures: flow mode only"
+  } else {
+    clock_figures $file
+  }
   close $file
+}
+
+# hops between the top's registers and the tiles
+# the top's register trees are aimed at a lead on the tiles' registers, so the hops that
+# cross between them, from the header and loader registers into tile 0 and from tile 7
+# into the output and drain registers, are the first to show a tree that came out too
+# early or too late. each must keep TOP_HOP_MARGIN of setup slack at SS and of hold
+# slack at FF. the scan hops leave through lockup latches and are not counted.
+proc check_hops {path corner} {
+  set margin $::env(TOP_HOP_MARGIN)
+  set delay [dict get {ss max ff min} $corner]
+  set check [dict get {max setup min hold} $delay]
+  set into [get_pins -quiet {u_tile0/hdr_in_* u_tile0/cfg_in_*}]
+  set out [get_pins -quiet {u_tile7/hdr_out_* u_tile7/cfg_out_*}]
+  set file [open $path w]
+  set failed {}
+  foreach name {"into tile 0" "out of tile 7"} pins [list $into $out] {
+    if {$name eq "into tile 0"} {
+      set paths [find_timing_paths -path_delay $delay -from [all_registers] -to $pins -group_path_count 1]
+    } else {
+      set paths [find_timing_paths -path_delay $delay -through $pins -to [all_registers -data_pins] \
+        -group_path_count 1]
+    }
+    if {![llength $pins] || ![llength $paths]} {
+      close $file
+      error "no timed path $name at $corner"
+    }
+    set worst ""
+    foreach timing_path $paths {
+      set path_slack [get_property $timing_path slack]
+      if {$worst eq "" || $path_slack < $worst} {
+        set worst $path_slack
+        set where "[get_full_name [get_property $timing_path startpoint]] to [get_full_name [get_property $timing_path endpoint]]"
+      }
+    }
+    set verdict [expr {$worst >= $margin ? "met" : "missed"}]
+    puts $file [format "%s hop %-13s %s slack %7.1f ps, margin %.1f ps: %s, %s" $corner $name $check \
+      $worst $margin $verdict $where]
+    if {$verdict eq "missed"} {
+      lappend failed $name
+    }
+  }
+  close $file
+  return $failed
 }

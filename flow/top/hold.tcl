@@ -22,9 +22,13 @@ proc parasitics {congestion} {
 }
 parasitics $report_dir/congestion_before.rpt
 stage_report $report_dir/before.txt
+
 # the header ports take their hold time at the mean register arrival with nothing outside,
 # so each of their registers that is clocked later than the mean needs buffers on its
-# input: about 500 endpoints, more than the default cap of a fifth of the instances
+# input: about 500 endpoints, more than the default cap of a fifth of the instances.
+# a session in the shift mode (SIGNOFF_MODE) repairs that mode's hold on its own,
+# because there the AXI registers take the core clock through the test bypass, later than
+# the divided clock, and scan_en reached their SE pins 51 ps early at sign-off.
 repair_timing -hold -hold_margin 5 -max_buffer_percent 100
 detailed_placement
 check_placement -verbose
@@ -33,4 +37,7 @@ parasitics $report_dir/congestion.rpt
 stage_report $report_dir/report.txt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 \
   > $report_dir/hold_paths.txt
+if {$route && ![info exists ::env(SIGNOFF_MODE)]} {
+  check_hops $report_dir/hops_$::env(TOP_CORNER).txt $::env(TOP_CORNER)
+}
 write_db $::env(HOLD_OUTPUT)

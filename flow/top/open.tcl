@@ -9,11 +9,12 @@ set tile_views build/stage_tile
 source $platform/liberty_suppressions.tcl
 # a session after the clock tree loads one corner only (TOP_CORNER), because with both
 # loaded the AXI clock, divided from the core clock, takes the other corner's latency up
-# to its divider, which turns setup and hold of every AXI path into nonsense
+# to its divider, which turns setup and hold of every AXI path into nonsense. the
+# typical corner (tt) is loaded only when named, for the typical timing view.
 set corners {ss SS slow ff FF fast}
 if {[info exists ::env(TOP_CORNER)]} {
   set corners [join [lsearch -inline -all -exact -index 0 \
-    [lmap {c p r} $corners {list $c $p $r}] $::env(TOP_CORNER)]]
+    [lmap {c p r} [concat $corners {tt TT typical}] {list $c $p $r}] $::env(TOP_CORNER)]]
 }
 define_corners {*}[lmap {c p r} $corners {set c}]
 # the logic is RVT; the clock trunk and the tile drivers are SLVT, for a shorter insertion

@@ -38,8 +38,11 @@ export TOP_CLOCK_PAD_CELL := BUFx4_ASAP7_75t_SL
 export TOP_CLOCK_CHAIN_CELL := BUFx4_ASAP7_75t_SL
 export TOP_CLOCK_CHAIN_LENGTH := 24
 export TOP_CLOCK_TREE_CELLS := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
-# in top-route-2 the top's registers came 31 ps after the tiles' mean arrival once routed
+# in top-route-2 the top's registers came 31 ps after the tiles' mean arrival once routed.
+# the final stage fails if the hops into tile 0 and out of tile 7 keep less than the
+# margin (setup at SS, hold at FF).
 export TOP_CLOCK_REGISTER_LEAD := 30
+export TOP_HOP_MARGIN := 10
 TOP_CLOCK_VARS := TOP_MACRO_HALO TOP_CHANNEL TOP_CLOCK_STEP TOP_CLOCK_TRUNK_CELL \
 	TOP_CLOCK_DRIVER_CELL TOP_CLOCK_PAD_CELL TOP_CLOCK_CHAIN_CELL TOP_CLOCK_CHAIN_LENGTH \
 	TOP_CLOCK_TREE_CELLS TOP_CLOCK_REGISTER_LEAD
@@ -111,7 +114,8 @@ top-scan-chains: top-place
 		$(TOP_BUILD)/8_detail_place.odb
 
 # after the tree each session loads one corner (open.tcl): setup is repaired in a slow
-# session and hold in a fast one after it (hold.tcl)
+# session, hold in a fast one after it in the flow and shift modes, and then hold in the
+# shift mode at the slow corner, where scan_en met the AXI registers' SE pins worst
 TOP_OPENROAD := openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
 
 top-clock-tree: top-scan-chains
@@ -121,17 +125,29 @@ top-clock-tree: top-scan-chains
 		$(TOP_BUILD)/9_scan_chains.odb -- sh -c '\
 		TOP_CORNER=ss $(TOP_OPENROAD) flow/top/10_clock_tree.tcl && \
 		TOP_CORNER=ff HOLD_INPUT=$(TOP_BUILD)/10_clock_tree_setup.odb \
-			HOLD_OUTPUT=$(TOP_BUILD)/10_clock_tree.odb HOLD_REPORT=$(TOP_BUILD)/10_clock_tree/hold \
-			$(TOP_OPENROAD) flow/top/hold.tcl'
+			HOLD_OUTPUT=$(TOP_BUILD)/10_clock_tree_fast.odb HOLD_REPORT=$(TOP_BUILD)/10_clock_tree/hold \
+			$(TOP_OPENROAD) flow/top/hold.tcl && \
+		SIGNOFF_MODE=shift TOP_CORNER=ff HOLD_INPUT=$(TOP_BUILD)/10_clock_tree_fast.odb \
+			HOLD_OUTPUT=$(TOP_BUILD)/10_clock_tree_shift_fast.odb \
+			HOLD_REPORT=$(TOP_BUILD)/10_clock_tree/hold_shift_ff $(TOP_OPENROAD) flow/top/hold.tcl && \
+		SIGNOFF_MODE=shift TOP_CORNER=ss HOLD_INPUT=$(TOP_BUILD)/10_clock_tree_shift_fast.odb \
+			HOLD_OUTPUT=$(TOP_BUILD)/10_clock_tree.odb \
+			HOLD_REPORT=$(TOP_BUILD)/10_clock_tree/hold_shift_ss $(TOP_OPENROAD) flow/top/hold.tcl'
 
 top-global-route: top-clock-tree
-	$(TOP_STAGE) -o $(TOP_BUILD)/11_global_route.odb $(TOP_BUILD)/11_global_route \
+	STAGE_VARS=TOP_HOP_MARGIN $(TOP_STAGE) -o $(TOP_BUILD)/11_global_route.odb $(TOP_BUILD)/11_global_route \
 		flow/top/11_global_route.tcl $(TOP_SHARED) flow/top/clock_report.tcl flow/top/hold.tcl \
 		$(TOP_BUILD)/10_clock_tree.odb -- sh -c '\
 		TOP_CORNER=ss $(TOP_OPENROAD) flow/top/11_global_route.tcl && \
 		TOP_CORNER=ff HOLD_INPUT=$(TOP_BUILD)/11_global_route_setup.odb HOLD_ROUTE=1 \
-			HOLD_OUTPUT=$(TOP_BUILD)/11_global_route.odb HOLD_REPORT=$(TOP_BUILD)/11_global_route/hold \
-			$(TOP_OPENROAD) flow/top/hold.tcl'
+			HOLD_OUTPUT=$(TOP_BUILD)/11_global_route_fast.odb HOLD_REPORT=$(TOP_BUILD)/11_global_route/hold \
+			$(TOP_OPENROAD) flow/top/hold.tcl && \
+		SIGNOFF_MODE=shift TOP_CORNER=ff HOLD_INPUT=$(TOP_BUILD)/11_global_route_fast.odb HOLD_ROUTE=1 \
+			HOLD_OUTPUT=$(TOP_BUILD)/11_global_route_shift_fast.odb \
+			HOLD_REPORT=$(TOP_BUILD)/11_global_route/hold_shift_ff $(TOP_OPENROAD) flow/top/hold.tcl && \
+		SIGNOFF_MODE=shift TOP_CORNER=ss HOLD_INPUT=$(TOP_BUILD)/11_global_route_shift_fast.odb HOLD_ROUTE=1 \
+			HOLD_OUTPUT=$(TOP_BUILD)/11_global_route.odb \
+			HOLD_REPORT=$(TOP_BUILD)/11_global_route/hold_shift_ss $(TOP_OPENROAD) flow/top/hold.tcl'
 
 top-detail-route: top-global-route
 	$(TOP_STAGE) -o $(TOP_BUILD)/12_detail_route.odb $(TOP_BUILD)/12_detail_route \
@@ -153,7 +169,7 @@ top-eco: top-fill
 			$(TOP_OPENROAD) flow/top/14_eco.tcl'
 
 top-final: top-eco
-	$(TOP_STAGE) -o $(TOP_BUILD)/action_pipeline.odb -o $(TOP_BUILD)/action_pipeline.def \
+	STAGE_VARS=TOP_HOP_MARGIN $(TOP_STAGE) -o $(TOP_BUILD)/action_pipeline.odb -o $(TOP_BUILD)/action_pipeline.def \
 		-o $(TOP_BUILD)/action_pipeline.v -o $(TOP_BUILD)/action_pipeline_ss.spef \
 		-o $(TOP_BUILD)/action_pipeline_tt.spef -o $(TOP_BUILD)/action_pipeline_ff.spef \
 		$(TOP_BUILD)/15_final \
@@ -205,5 +221,5 @@ top-design:
 	signoff run signoff/action_pipeline.toml --only lock,design --out $(TOP_BUILD)/design
 
 # the whole sign-off run on the final layout; it takes most of an hour
-top-signoff: top-gds
-	signoff run signoff/action_pipeline.toml --out $(TOP_BUILD)/signoff
+top-signoff: top-gds top-abstract
+	signoff run signoff/action_pipeline.toml $(SIGNOFF_FLAGS) --out $(TOP_BUILD)/signoff

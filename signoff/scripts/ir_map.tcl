@@ -23,7 +23,11 @@ if {$level ni {stage_tile action_pipeline}} {
   fail "unknown level $level"
 }
 set database [require_file [require DATABASE]]
-set parasitics [require_file [require PARASITICS]]
+# PARASITICS=placement estimates them from the placement, to judge a grid before routing
+set parasitics [require PARASITICS]
+if {$parasitics ne "placement"} {
+  require_file $parasitics
+}
 set activity [require_file [require ACTIVITY]]
 set scope [require SCOPE]
 set sources [require SOURCES]
@@ -49,8 +53,12 @@ foreach flavor {RVT LVT SLVT} {
   }
 }
 if {$level eq "action_pipeline"} {
+  set tile_views build/stage_tile
+  if {[info exists ::env(TILE_VIEWS)] && $::env(TILE_VIEWS) ne ""} {
+    set tile_views $::env(TILE_VIEWS)
+  }
   read_liberty $libraries/fakeram7_256x32.lib
-  read_liberty [require_file build/stage_tile/stage_tile_typical.lib]
+  read_liberty [require_file $tile_views/stage_tile_typical.lib]
 }
 
 # design
@@ -59,8 +67,17 @@ set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
-read_spef $parasitics
-puts "read: $parasitics"
+if {$parasitics eq "placement"} {
+  # repair buffers of a placed database are connected to the supplies only at the end of
+  # the flow
+  global_connect
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  puts "read: parasitics estimated from the placement"
+} else {
+  read_spef $parasitics
+  puts "read: $parasitics"
+}
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
@@ -105,8 +122,8 @@ if {$loose > 0} {
 
 # full-load power of each instance
 # both staging SRAMs draw 2 mW in place of their Liberty power, since either can hold the
-# program being copied. the tiles are black boxes here and draw the power that the tile's
-# own analysis reports.
+# program being copied. the tiles are black boxes here, and each draws the power that the
+# tile's own analysis reports for the tile that draws most.
 set sram_mw 2.0
 set tile_mw 0.0
 if {$level eq "action_pipeline"} {
@@ -116,7 +133,15 @@ if {$level eq "action_pipeline"} {
   if {![regexp -line {^full-load power ([0-9.]+) mW} $text -> tile_mw]} {
     fail "no full-load power in $tile_report"
   }
-  puts "read: $tile_report, $tile_mw mW for each tile"
+  foreach net {VDD VSS} {
+    if {![regexp -line "^$net\\s+1\\.25\\s+\\S+\\s+(\\S+)" $text -> percent]
+        || ![string is double -strict $percent]} {
+      fail "no worst $net drop at 1.25 times full load in $tile_report"
+    }
+    dict set tile_drops $net $percent
+  }
+  puts "read: $tile_report, $tile_mw mW for each tile, worst drop VDD [dict get $tile_drops VDD] %,\
+    VSS [dict get $tile_drops VSS] %"
 }
 set scene [sta::cmd_scene]
 set totals [dict create cells 0.0 srams 0.0 tiles 0.0]
@@ -251,6 +276,15 @@ if {$level eq "action_pipeline"} {
 # static drop of each net
 set limits {stage_tile 0.6 action_pipeline 1.8}
 set limit [expr {$load_factor * [dict get $limits $level]}]
+set block_limit 3.0
+set tile_names {}
+if {$level eq "action_pipeline"} {
+  foreach instance [$block getInsts] {
+    if {[[$instance getMaster] getName] eq "stage_tile"} {
+      dict set tile_names [$instance getName] [$instance getBBox]
+    }
+  }
+}
 set failed 0
 foreach net {VDD VSS} {
   set voltages ${stem}_$net.voltage.csv
@@ -262,6 +296,8 @@ foreach net {VDD VSS} {
   set sum 0.0
   set count 0
   set where ""
+  set worst_cell 0.0
+  set cell_where ""
   set file [open [require_file $voltages]]
   gets $file
   while {[gets $file line] >= 0} {
@@ -277,6 +313,10 @@ foreach net {VDD VSS} {
       set worst $drop
       set where "[join [lrange $fields 0 end-5] ,] ($x, $y)"
     }
+    if {$drop > $worst_cell && ![dict exists $tile_names [lindex $fields 0]]} {
+      set worst_cell $drop
+      set cell_where "[join [lrange $fields 0 end-5] ,] ($x, $y)"
+    }
   }
   close $file
   if {$count == 0} {
@@ -289,8 +329,113 @@ foreach net {VDD VSS} {
     set failed 1
   }
   dict set results $net [list $worst [expr {$sum / $count}] $count $where $verdict]
+  dict set cell_drops $net $worst_cell
+  dict set cell_places $net $cell_where
   puts [format "ir map %s %s: worst %.1f mV (%.2f %%) at %.2f times full load, limit %.2f %%: %s" \
     $level $net [expr {1e3 * $worst}] $percent $load_factor $limit $verdict]
+}
+
+# drop map of VDD
+# the top is shown on M6, the layer of the tile pins, because its M1 holds the spine's
+# cells only. the colour scale runs up to the worst drop on any layer.
+# the top's map on M6 of each net is also written out, in 1 um bins that keep their worst
+# node, because the solver gives no node voltages and fills its map only in the GUI
+set die [$block getDieArea]
+set grid [expr {max(1.0, round([$die dx] / double($micron) / 60.0))}]
+set map_layer [dict get {stage_tile M1 action_pipeline M6} $level]
+set view {
+  if {$level eq "action_pipeline"} {
+    foreach net {VDD VSS} {
+      gui::set_heatmap IRDrop Net $net
+      gui::set_heatmap IRDrop Layer M6
+      gui::set_heatmap IRDrop GridX 1.0
+      gui::set_heatmap IRDrop GridY 1.0
+      gui::set_heatmap IRDrop rebuild
+      gui::dump_heatmap IRDrop ${stem}_$net.M6.csv
+    }
+  }
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Instances/*" visible false
+  gui::set_display_controls "Heat Maps/IR Drop" visible true
+  gui::set_heatmap IRDrop Net VDD
+  gui::set_heatmap IRDrop Layer $map_layer
+  gui::set_heatmap IRDrop GridX $grid
+  gui::set_heatmap IRDrop GridY $grid
+  gui::set_heatmap IRDrop ShowLegend 1
+  gui::set_heatmap IRDrop rebuild
+  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::fit
+  save_image -width 800 $image
+}
+file delete $image ${stem}_VDD.M6.csv ${stem}_VSS.M6.csv
+gui::show $view false
+if {![file exists $image]} {
+  fail "no drop map in $image"
+}
+puts "ir map $level: drop map of VDD on $map_layer at $load_factor times full load in $image"
+
+# drop at the tile pins
+# in the top, M6 holds only the tile pins inside the tile outlines
+if {$level eq "action_pipeline"} {
+  foreach net {VDD VSS} {
+    set bins ${stem}_$net.M6.csv
+    set pin_worst -1.0
+    set pin_tile ""
+    set file [open [require_file $bins]]
+    gets $file header
+    if {![regexp {^x0,y0,x1,y1,value \((u|m|)V\)$} $header -> prefix]} {
+      fail "unparsed header in $bins: $header"
+    }
+    set scale [dict get {u 1e-6 m 1e-3 {} 1.0} $prefix]
+    while {[gets $file line] >= 0} {
+      set fields [split $line ,]
+      lassign $fields x0 y0 x1 y1 drop
+      if {[llength $fields] != 5 || ![string is double -strict $drop]} {
+        fail "unparsed line in $bins: $line"
+      }
+      set drop [expr {$scale * $drop}]
+      set x [expr {round(($x0 + $x1) / 2.0 * $micron)}]
+      set y [expr {round(($y0 + $y1) / 2.0 * $micron)}]
+      dict for {name box} $tile_names {
+        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+          if {$drop > $pin_worst} {
+            set pin_worst $drop
+            set pin_tile [format "%s (%.1f, %.1f)" $name [expr {$x / double($micron)}] \
+              [expr {$y / double($micron)}]]
+          }
+          break
+        }
+      }
+    }
+    close $file
+    if {$pin_worst < 0.0} {
+      fail "no node of the tile pins on M6 in $bins"
+    }
+
+    # bump to cell
+    # the worst top drop at any tile pin is added to the worst drop inside the tile, even
+    # where the two lie in different tiles
+    set pin_percent [expr {100.0 * $pin_worst / $supply}]
+    set tile_percent [dict get $tile_drops $net]
+    set path_percent [expr {$pin_percent + $tile_percent}]
+    set path_verdict PASS
+    if {$path_percent > $block_limit} {
+      set path_verdict FAIL
+      set failed 1
+    }
+    set cell_percent [expr {100.0 * [dict get $cell_drops $net] / $supply}]
+    set cell_verdict PASS
+    if {$cell_percent > $block_limit} {
+      set cell_verdict FAIL
+      set failed 1
+    }
+    dict set paths $net [list $pin_percent $pin_tile $tile_percent $path_percent $path_verdict \
+      $cell_percent [dict get $cell_places $net] $cell_verdict]
+    puts [format "ir map block %s: bump to tile cell %.2f %% (top %.2f %% at %s, tile %.2f %%) at %.2f times full load, limit %.2f %%: %s" \
+      $net $path_percent $pin_percent $pin_tile $tile_percent $load_factor $block_limit $path_verdict]
+    puts [format "ir map block %s: bump to top cell %.2f %% at %.2f times full load, limit %.2f %%: %s" \
+      $net $cell_percent $load_factor $block_limit $cell_verdict]
+  }
 }
 
 # report
@@ -334,33 +479,28 @@ dict for {net result} $results {
   lassign $result worst average count where verdict
   puts $file "worst $net drop of $count instance pins at $where"
 }
+if {$level eq "action_pipeline"} {
+  puts $file ""
+  puts $file [format "bump to cell at %.2f times full load, limit %.2f %%" $load_factor $block_limit]
+  puts $file [format "%-4s %11s %7s %12s %12s" net tile_pins_% tile_% tile_path_% top_cells_%]
+  dict for {net path} $paths {
+    lassign $path pin_percent pin_tile tile_percent path_percent path_verdict \
+      cell_percent cell_where cell_verdict
+    puts $file [format "%-4s %11.3f %7.3f %7.3f %4s %7.3f %4s" $net $pin_percent $tile_percent \
+      $path_percent $path_verdict $cell_percent $cell_verdict]
+  }
+  dict for {net path} $paths {
+    lassign $path pin_percent pin_tile tile_percent path_percent path_verdict \
+      cell_percent cell_where cell_verdict
+    puts $file "worst $net drop at the tile pins at $pin_tile, at the top's cells at $cell_where"
+  }
+  puts $file ""
+  puts $file "The path through a tile adds the worst top drop at any tile's M6 supply pins to the worst"
+  puts $file "drop inside the tile, from $tile_report, whichever tiles the two occur in. The drop at"
+  puts $file "the pins is the worst node of the drop map on M6 in 1 um bins whose centre lies inside a"
+  puts $file "tile outline. The path to the top's own cells is the worst drop at an instance pin other"
+  puts $file "than a tile."
+}
 close $file
-
-# drop map of VDD
-# the top is shown on M6, the layer of the tile pins, because its M1 holds the spine's
-# cells only. the colour scale runs up to the worst drop on any layer.
-set die [$block getDieArea]
-set grid [expr {max(1.0, round([$die dx] / double($micron) / 60.0))}]
-set map_layer [dict get {stage_tile M1 action_pipeline M6} $level]
-set view {
-  gui::set_display_controls "Nets/*" visible false
-  gui::set_display_controls "Instances/*" visible false
-  gui::set_display_controls "Heat Maps/IR Drop" visible true
-  gui::set_heatmap IRDrop Net VDD
-  gui::set_heatmap IRDrop Layer $map_layer
-  gui::set_heatmap IRDrop GridX $grid
-  gui::set_heatmap IRDrop GridY $grid
-  gui::set_heatmap IRDrop ShowLegend 1
-  gui::set_heatmap IRDrop rebuild
-  gui::set_display_controls "Misc/Scale bar" visible true
-  gui::fit
-  save_image -width 800 $image
-}
-file delete $image
-gui::show $view false
-if {![file exists $image]} {
-  fail "no drop map in $image"
-}
-puts "ir map $level: drop map of VDD on $map_layer at $load_factor times full load in $image"
 
 exit $failed

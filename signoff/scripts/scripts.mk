@@ -26,7 +26,7 @@ SCRIPTS_VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-
 
 own-checks:
 	status=0; \
-	for check in flat-timing clock-tree vt-mix scan-enable power ir-map scan-shift four-state; do \
+	for check in flat-timing clock-tree vt-mix scan-enable power ir-map scan-shift scan-capture four-state bist-netlist; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
@@ -102,22 +102,30 @@ power: $(POWER_BENCH)
 	exit $$status
 
 # static IR drop of each level at 1.25 times full load, from the full-load run's activity
-# the tile goes first, because the top takes each tile's power from the tile's report
+# the tile goes first, because the top takes each tile's power and drop from the tile's
+# report. the tile is analysed with the activity of the tile that the power report names
+# as drawing most.
 IR_BUILD := $(SCRIPTS_BUILD)/ir
 IR_OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads 2
+TILE_VIEWS ?= build/stage_tile
 
 ir-map:
 	mkdir -p $(IR_BUILD)
 	rm -f $(IR_BUILD)/*.rpt $(IR_BUILD)/*.png
+	tile=$$(sed -n 's/^highest tile at full load: \([^ ]*\) .*/\1/p' $(POWER_BUILD)/power.rpt 2> /dev/null); \
+	if [ -z "$$tile" ]; then \
+		echo "FAIL: ir map: no highest tile in $(POWER_BUILD)/power.rpt (make power)"; \
+		exit 1; \
+	fi; \
 	status=0; \
 	LEVEL=stage_tile DATABASE=$(TILE_DATABASE) PARASITICS=$(subst %s,tt,$(TILE_PARASITICS)) \
-		ACTIVITY=$(POWER_BUILD)/workload.saif SCOPE=activity_trace/bench/dut/u_tile0 SOURCES=straps \
+		ACTIVITY=$(POWER_BUILD)/workload.saif SCOPE=activity_trace/bench/dut/$$tile SOURCES=straps \
 		REPORT=$(IR_BUILD)/stage_tile.rpt IMAGE=$(IR_BUILD)/stage_tile.png \
 		$(IR_OPENROAD) signoff/scripts/ir_map.tcl > $(IR_BUILD)/stage_tile.log 2>&1 || status=1; \
 	$(SCRIPTS_SUMMARY) $(IR_BUILD)/stage_tile.log; \
 	LEVEL=action_pipeline DATABASE=$(TOP_DATABASE) PARASITICS=$(subst %s,tt,$(TOP_PARASITICS)) \
 		ACTIVITY=$(POWER_BUILD)/workload.saif SCOPE=activity_trace/bench/dut \
-		SOURCES=signoff/action_pipeline.toml TILE_REPORT=$(IR_BUILD)/stage_tile.rpt \
+		SOURCES=signoff/action_pipeline.toml TILE_REPORT=$(IR_BUILD)/stage_tile.rpt TILE_VIEWS=$(TILE_VIEWS) \
 		REPORT=$(IR_BUILD)/action_pipeline.rpt IMAGE=$(IR_BUILD)/action_pipeline.png \
 		$(IR_OPENROAD) signoff/scripts/ir_map.tcl > $(IR_BUILD)/action_pipeline.log 2>&1 || status=1; \
 	$(SCRIPTS_SUMMARY) $(IR_BUILD)/action_pipeline.log; \
