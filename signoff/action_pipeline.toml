@@ -137,47 +137,47 @@ reason = "the top's flops are swapped for scan flops and stitched into the chain
 
 # supply bumps
 # 16 um pads on a 50 um grid from (25 um, 25 um), VDD where the column and row numbers
-# add up to an even number and VSS elsewhere. each pad is fed at three points, 6 um apart
+# add up to an even number and VSS elsewhere. each pad is fed at eight points, 2 um apart
 # in y, on each M9 strap of its net within 8 um of its centre (two or three straps at the
-# 6 um pitch). make top-power-sources writes this table from the grid, and a larger die
-# adds bumps to it.
+# 6 um pitch), since the pad meets the strap over its whole height. make
+# top-power-sources writes this table from the grid, and a larger die adds bumps to it.
 [power]
 sources.VDD = [
-  ["M9", 22.5, 19.0], ["M9", 22.5, 25.0], ["M9", 22.5, 31.0], ["M9", 28.5, 19.0], ["M9", 28.5, 25.0], ["M9", 28.5, 31.0],
-  ["M9", 118.5, 19.0], ["M9", 118.5, 25.0], ["M9", 118.5, 31.0], ["M9", 124.5, 19.0], ["M9", 124.5, 25.0], ["M9", 124.5, 31.0], ["M9", 130.5, 19.0], ["M9", 130.5, 25.0], ["M9", 130.5, 31.0],
-  ["M9", 220.5, 19.0], ["M9", 220.5, 25.0], ["M9", 220.5, 31.0], ["M9", 226.5, 19.0], ["M9", 226.5, 25.0], ["M9", 226.5, 31.0], ["M9", 232.5, 19.0], ["M9", 232.5, 25.0], ["M9", 232.5, 31.0],
-  ["M9", 322.5, 19.0], ["M9", 322.5, 25.0], ["M9", 322.5, 31.0], ["M9", 328.5, 19.0], ["M9", 328.5, 25.0], ["M9", 328.5, 31.0],
-  ["M9", 418.5, 19.0], ["M9", 418.5, 25.0], ["M9", 418.5, 31.0], ["M9", 424.5, 19.0], ["M9", 424.5, 25.0], ["M9", 424.5, 31.0], ["M9", 430.5, 19.0], ["M9", 430.5, 25.0], ["M9", 430.5, 31.0],
-  ["M9", 520.5, 19.0], ["M9", 520.5, 25.0], ["M9", 520.5, 31.0], ["M9", 526.5, 19.0], ["M9", 526.5, 25.0], ["M9", 526.5, 31.0], ["M9", 532.5, 19.0], ["M9", 532.5, 25.0], ["M9", 532.5, 31.0],
-  ["M9", 70.5, 69.0], ["M9", 70.5, 75.0], ["M9", 70.5, 81.0], ["M9", 76.5, 69.0], ["M9", 76.5, 75.0], ["M9", 76.5, 81.0], ["M9", 82.5, 69.0], ["M9", 82.5, 75.0], ["M9", 82.5, 81.0],
-  ["M9", 172.5, 69.0], ["M9", 172.5, 75.0], ["M9", 172.5, 81.0], ["M9", 178.5, 69.0], ["M9", 178.5, 75.0], ["M9", 178.5, 81.0],
-  ["M9", 268.5, 69.0], ["M9", 268.5, 75.0], ["M9", 268.5, 81.0], ["M9", 274.5, 69.0], ["M9", 274.5, 75.0], ["M9", 274.5, 81.0], ["M9", 280.5, 69.0], ["M9", 280.5, 75.0], ["M9", 280.5, 81.0],
-  ["M9", 370.5, 69.0], ["M9", 370.5, 75.0], ["M9", 370.5, 81.0], ["M9", 376.5, 69.0], ["M9", 376.5, 75.0], ["M9", 376.5, 81.0], ["M9", 382.5, 69.0], ["M9", 382.5, 75.0], ["M9", 382.5, 81.0],
-  ["M9", 472.5, 69.0], ["M9", 472.5, 75.0], ["M9", 472.5, 81.0], ["M9", 478.5, 69.0], ["M9", 478.5, 75.0], ["M9", 478.5, 81.0],
-  ["M9", 22.5, 119.0], ["M9", 22.5, 125.0], ["M9", 28.5, 119.0], ["M9", 28.5, 125.0],
-  ["M9", 118.5, 119.0], ["M9", 118.5, 125.0], ["M9", 124.5, 119.0], ["M9", 124.5, 125.0], ["M9", 130.5, 119.0], ["M9", 130.5, 125.0],
-  ["M9", 220.5, 119.0], ["M9", 220.5, 125.0], ["M9", 226.5, 119.0], ["M9", 226.5, 125.0], ["M9", 232.5, 119.0], ["M9", 232.5, 125.0],
-  ["M9", 322.5, 119.0], ["M9", 322.5, 125.0], ["M9", 328.5, 119.0], ["M9", 328.5, 125.0],
-  ["M9", 418.5, 119.0], ["M9", 418.5, 125.0], ["M9", 424.5, 119.0], ["M9", 424.5, 125.0], ["M9", 430.5, 119.0], ["M9", 430.5, 125.0],
-  ["M9", 520.5, 119.0], ["M9", 520.5, 125.0], ["M9", 526.5, 119.0], ["M9", 526.5, 125.0], ["M9", 532.5, 119.0], ["M9", 532.5, 125.0],
+  ["M9", 22.5, 18.0], ["M9", 22.5, 20.0], ["M9", 22.5, 22.0], ["M9", 22.5, 24.0], ["M9", 22.5, 26.0], ["M9", 22.5, 28.0], ["M9", 22.5, 30.0], ["M9", 22.5, 32.0], ["M9", 28.5, 18.0], ["M9", 28.5, 20.0], ["M9", 28.5, 22.0], ["M9", 28.5, 24.0], ["M9", 28.5, 26.0], ["M9", 28.5, 28.0], ["M9", 28.5, 30.0], ["M9", 28.5, 32.0],
+  ["M9", 118.5, 18.0], ["M9", 118.5, 20.0], ["M9", 118.5, 22.0], ["M9", 118.5, 24.0], ["M9", 118.5, 26.0], ["M9", 118.5, 28.0], ["M9", 118.5, 30.0], ["M9", 118.5, 32.0], ["M9", 124.5, 18.0], ["M9", 124.5, 20.0], ["M9", 124.5, 22.0], ["M9", 124.5, 24.0], ["M9", 124.5, 26.0], ["M9", 124.5, 28.0], ["M9", 124.5, 30.0], ["M9", 124.5, 32.0], ["M9", 130.5, 18.0], ["M9", 130.5, 20.0], ["M9", 130.5, 22.0], ["M9", 130.5, 24.0], ["M9", 130.5, 26.0], ["M9", 130.5, 28.0], ["M9", 130.5, 30.0], ["M9", 130.5, 32.0],
+  ["M9", 220.5, 18.0], ["M9", 220.5, 20.0], ["M9", 220.5, 22.0], ["M9", 220.5, 24.0], ["M9", 220.5, 26.0], ["M9", 220.5, 28.0], ["M9", 220.5, 30.0], ["M9", 220.5, 32.0], ["M9", 226.5, 18.0], ["M9", 226.5, 20.0], ["M9", 226.5, 22.0], ["M9", 226.5, 24.0], ["M9", 226.5, 26.0], ["M9", 226.5, 28.0], ["M9", 226.5, 30.0], ["M9", 226.5, 32.0], ["M9", 232.5, 18.0], ["M9", 232.5, 20.0], ["M9", 232.5, 22.0], ["M9", 232.5, 24.0], ["M9", 232.5, 26.0], ["M9", 232.5, 28.0], ["M9", 232.5, 30.0], ["M9", 232.5, 32.0],
+  ["M9", 322.5, 18.0], ["M9", 322.5, 20.0], ["M9", 322.5, 22.0], ["M9", 322.5, 24.0], ["M9", 322.5, 26.0], ["M9", 322.5, 28.0], ["M9", 322.5, 30.0], ["M9", 322.5, 32.0], ["M9", 328.5, 18.0], ["M9", 328.5, 20.0], ["M9", 328.5, 22.0], ["M9", 328.5, 24.0], ["M9", 328.5, 26.0], ["M9", 328.5, 28.0], ["M9", 328.5, 30.0], ["M9", 328.5, 32.0],
+  ["M9", 418.5, 18.0], ["M9", 418.5, 20.0], ["M9", 418.5, 22.0], ["M9", 418.5, 24.0], ["M9", 418.5, 26.0], ["M9", 418.5, 28.0], ["M9", 418.5, 30.0], ["M9", 418.5, 32.0], ["M9", 424.5, 18.0], ["M9", 424.5, 20.0], ["M9", 424.5, 22.0], ["M9", 424.5, 24.0], ["M9", 424.5, 26.0], ["M9", 424.5, 28.0], ["M9", 424.5, 30.0], ["M9", 424.5, 32.0], ["M9", 430.5, 18.0], ["M9", 430.5, 20.0], ["M9", 430.5, 22.0], ["M9", 430.5, 24.0], ["M9", 430.5, 26.0], ["M9", 430.5, 28.0], ["M9", 430.5, 30.0], ["M9", 430.5, 32.0],
+  ["M9", 520.5, 18.0], ["M9", 520.5, 20.0], ["M9", 520.5, 22.0], ["M9", 520.5, 24.0], ["M9", 520.5, 26.0], ["M9", 520.5, 28.0], ["M9", 520.5, 30.0], ["M9", 520.5, 32.0], ["M9", 526.5, 18.0], ["M9", 526.5, 20.0], ["M9", 526.5, 22.0], ["M9", 526.5, 24.0], ["M9", 526.5, 26.0], ["M9", 526.5, 28.0], ["M9", 526.5, 30.0], ["M9", 526.5, 32.0], ["M9", 532.5, 18.0], ["M9", 532.5, 20.0], ["M9", 532.5, 22.0], ["M9", 532.5, 24.0], ["M9", 532.5, 26.0], ["M9", 532.5, 28.0], ["M9", 532.5, 30.0], ["M9", 532.5, 32.0],
+  ["M9", 70.5, 68.0], ["M9", 70.5, 70.0], ["M9", 70.5, 72.0], ["M9", 70.5, 74.0], ["M9", 70.5, 76.0], ["M9", 70.5, 78.0], ["M9", 70.5, 80.0], ["M9", 70.5, 82.0], ["M9", 76.5, 68.0], ["M9", 76.5, 70.0], ["M9", 76.5, 72.0], ["M9", 76.5, 74.0], ["M9", 76.5, 76.0], ["M9", 76.5, 78.0], ["M9", 76.5, 80.0], ["M9", 76.5, 82.0], ["M9", 82.5, 68.0], ["M9", 82.5, 70.0], ["M9", 82.5, 72.0], ["M9", 82.5, 74.0], ["M9", 82.5, 76.0], ["M9", 82.5, 78.0], ["M9", 82.5, 80.0], ["M9", 82.5, 82.0],
+  ["M9", 172.5, 68.0], ["M9", 172.5, 70.0], ["M9", 172.5, 72.0], ["M9", 172.5, 74.0], ["M9", 172.5, 76.0], ["M9", 172.5, 78.0], ["M9", 172.5, 80.0], ["M9", 172.5, 82.0], ["M9", 178.5, 68.0], ["M9", 178.5, 70.0], ["M9", 178.5, 72.0], ["M9", 178.5, 74.0], ["M9", 178.5, 76.0], ["M9", 178.5, 78.0], ["M9", 178.5, 80.0], ["M9", 178.5, 82.0],
+  ["M9", 268.5, 68.0], ["M9", 268.5, 70.0], ["M9", 268.5, 72.0], ["M9", 268.5, 74.0], ["M9", 268.5, 76.0], ["M9", 268.5, 78.0], ["M9", 268.5, 80.0], ["M9", 268.5, 82.0], ["M9", 274.5, 68.0], ["M9", 274.5, 70.0], ["M9", 274.5, 72.0], ["M9", 274.5, 74.0], ["M9", 274.5, 76.0], ["M9", 274.5, 78.0], ["M9", 274.5, 80.0], ["M9", 274.5, 82.0], ["M9", 280.5, 68.0], ["M9", 280.5, 70.0], ["M9", 280.5, 72.0], ["M9", 280.5, 74.0], ["M9", 280.5, 76.0], ["M9", 280.5, 78.0], ["M9", 280.5, 80.0], ["M9", 280.5, 82.0],
+  ["M9", 370.5, 68.0], ["M9", 370.5, 70.0], ["M9", 370.5, 72.0], ["M9", 370.5, 74.0], ["M9", 370.5, 76.0], ["M9", 370.5, 78.0], ["M9", 370.5, 80.0], ["M9", 370.5, 82.0], ["M9", 376.5, 68.0], ["M9", 376.5, 70.0], ["M9", 376.5, 72.0], ["M9", 376.5, 74.0], ["M9", 376.5, 76.0], ["M9", 376.5, 78.0], ["M9", 376.5, 80.0], ["M9", 376.5, 82.0], ["M9", 382.5, 68.0], ["M9", 382.5, 70.0], ["M9", 382.5, 72.0], ["M9", 382.5, 74.0], ["M9", 382.5, 76.0], ["M9", 382.5, 78.0], ["M9", 382.5, 80.0], ["M9", 382.5, 82.0],
+  ["M9", 472.5, 68.0], ["M9", 472.5, 70.0], ["M9", 472.5, 72.0], ["M9", 472.5, 74.0], ["M9", 472.5, 76.0], ["M9", 472.5, 78.0], ["M9", 472.5, 80.0], ["M9", 472.5, 82.0], ["M9", 478.5, 68.0], ["M9", 478.5, 70.0], ["M9", 478.5, 72.0], ["M9", 478.5, 74.0], ["M9", 478.5, 76.0], ["M9", 478.5, 78.0], ["M9", 478.5, 80.0], ["M9", 478.5, 82.0],
+  ["M9", 22.5, 118.0], ["M9", 22.5, 120.0], ["M9", 22.5, 122.0], ["M9", 22.5, 124.0], ["M9", 22.5, 126.0], ["M9", 22.5, 128.0], ["M9", 22.5, 130.0], ["M9", 28.5, 118.0], ["M9", 28.5, 120.0], ["M9", 28.5, 122.0], ["M9", 28.5, 124.0], ["M9", 28.5, 126.0], ["M9", 28.5, 128.0], ["M9", 28.5, 130.0],
+  ["M9", 118.5, 118.0], ["M9", 118.5, 120.0], ["M9", 118.5, 122.0], ["M9", 118.5, 124.0], ["M9", 118.5, 126.0], ["M9", 118.5, 128.0], ["M9", 118.5, 130.0], ["M9", 124.5, 118.0], ["M9", 124.5, 120.0], ["M9", 124.5, 122.0], ["M9", 124.5, 124.0], ["M9", 124.5, 126.0], ["M9", 124.5, 128.0], ["M9", 124.5, 130.0], ["M9", 130.5, 118.0], ["M9", 130.5, 120.0], ["M9", 130.5, 122.0], ["M9", 130.5, 124.0], ["M9", 130.5, 126.0], ["M9", 130.5, 128.0], ["M9", 130.5, 130.0],
+  ["M9", 220.5, 118.0], ["M9", 220.5, 120.0], ["M9", 220.5, 122.0], ["M9", 220.5, 124.0], ["M9", 220.5, 126.0], ["M9", 220.5, 128.0], ["M9", 220.5, 130.0], ["M9", 226.5, 118.0], ["M9", 226.5, 120.0], ["M9", 226.5, 122.0], ["M9", 226.5, 124.0], ["M9", 226.5, 126.0], ["M9", 226.5, 128.0], ["M9", 226.5, 130.0], ["M9", 232.5, 118.0], ["M9", 232.5, 120.0], ["M9", 232.5, 122.0], ["M9", 232.5, 124.0], ["M9", 232.5, 126.0], ["M9", 232.5, 128.0], ["M9", 232.5, 130.0],
+  ["M9", 322.5, 118.0], ["M9", 322.5, 120.0], ["M9", 322.5, 122.0], ["M9", 322.5, 124.0], ["M9", 322.5, 126.0], ["M9", 322.5, 128.0], ["M9", 322.5, 130.0], ["M9", 328.5, 118.0], ["M9", 328.5, 120.0], ["M9", 328.5, 122.0], ["M9", 328.5, 124.0], ["M9", 328.5, 126.0], ["M9", 328.5, 128.0], ["M9", 328.5, 130.0],
+  ["M9", 418.5, 118.0], ["M9", 418.5, 120.0], ["M9", 418.5, 122.0], ["M9", 418.5, 124.0], ["M9", 418.5, 126.0], ["M9", 418.5, 128.0], ["M9", 418.5, 130.0], ["M9", 424.5, 118.0], ["M9", 424.5, 120.0], ["M9", 424.5, 122.0], ["M9", 424.5, 124.0], ["M9", 424.5, 126.0], ["M9", 424.5, 128.0], ["M9", 424.5, 130.0], ["M9", 430.5, 118.0], ["M9", 430.5, 120.0], ["M9", 430.5, 122.0], ["M9", 430.5, 124.0], ["M9", 430.5, 126.0], ["M9", 430.5, 128.0], ["M9", 430.5, 130.0],
+  ["M9", 520.5, 118.0], ["M9", 520.5, 120.0], ["M9", 520.5, 122.0], ["M9", 520.5, 124.0], ["M9", 520.5, 126.0], ["M9", 520.5, 128.0], ["M9", 520.5, 130.0], ["M9", 526.5, 118.0], ["M9", 526.5, 120.0], ["M9", 526.5, 122.0], ["M9", 526.5, 124.0], ["M9", 526.5, 126.0], ["M9", 526.5, 128.0], ["M9", 526.5, 130.0], ["M9", 532.5, 118.0], ["M9", 532.5, 120.0], ["M9", 532.5, 122.0], ["M9", 532.5, 124.0], ["M9", 532.5, 126.0], ["M9", 532.5, 128.0], ["M9", 532.5, 130.0],
 ]
 sources.VSS = [
-  ["M9", 67.5, 19.0], ["M9", 67.5, 25.0], ["M9", 67.5, 31.0], ["M9", 73.5, 19.0], ["M9", 73.5, 25.0], ["M9", 73.5, 31.0], ["M9", 79.5, 19.0], ["M9", 79.5, 25.0], ["M9", 79.5, 31.0],
-  ["M9", 169.5, 19.0], ["M9", 169.5, 25.0], ["M9", 169.5, 31.0], ["M9", 175.5, 19.0], ["M9", 175.5, 25.0], ["M9", 175.5, 31.0], ["M9", 181.5, 19.0], ["M9", 181.5, 25.0], ["M9", 181.5, 31.0],
-  ["M9", 271.5, 19.0], ["M9", 271.5, 25.0], ["M9", 271.5, 31.0], ["M9", 277.5, 19.0], ["M9", 277.5, 25.0], ["M9", 277.5, 31.0],
-  ["M9", 367.5, 19.0], ["M9", 367.5, 25.0], ["M9", 367.5, 31.0], ["M9", 373.5, 19.0], ["M9", 373.5, 25.0], ["M9", 373.5, 31.0], ["M9", 379.5, 19.0], ["M9", 379.5, 25.0], ["M9", 379.5, 31.0],
-  ["M9", 469.5, 19.0], ["M9", 469.5, 25.0], ["M9", 469.5, 31.0], ["M9", 475.5, 19.0], ["M9", 475.5, 25.0], ["M9", 475.5, 31.0], ["M9", 481.5, 19.0], ["M9", 481.5, 25.0], ["M9", 481.5, 31.0],
-  ["M9", 19.5, 69.0], ["M9", 19.5, 75.0], ["M9", 19.5, 81.0], ["M9", 25.5, 69.0], ["M9", 25.5, 75.0], ["M9", 25.5, 81.0], ["M9", 31.5, 69.0], ["M9", 31.5, 75.0], ["M9", 31.5, 81.0],
-  ["M9", 121.5, 69.0], ["M9", 121.5, 75.0], ["M9", 121.5, 81.0], ["M9", 127.5, 69.0], ["M9", 127.5, 75.0], ["M9", 127.5, 81.0],
-  ["M9", 217.5, 69.0], ["M9", 217.5, 75.0], ["M9", 217.5, 81.0], ["M9", 223.5, 69.0], ["M9", 223.5, 75.0], ["M9", 223.5, 81.0], ["M9", 229.5, 69.0], ["M9", 229.5, 75.0], ["M9", 229.5, 81.0],
-  ["M9", 319.5, 69.0], ["M9", 319.5, 75.0], ["M9", 319.5, 81.0], ["M9", 325.5, 69.0], ["M9", 325.5, 75.0], ["M9", 325.5, 81.0], ["M9", 331.5, 69.0], ["M9", 331.5, 75.0], ["M9", 331.5, 81.0],
-  ["M9", 421.5, 69.0], ["M9", 421.5, 75.0], ["M9", 421.5, 81.0], ["M9", 427.5, 69.0], ["M9", 427.5, 75.0], ["M9", 427.5, 81.0],
-  ["M9", 517.5, 69.0], ["M9", 517.5, 75.0], ["M9", 517.5, 81.0], ["M9", 523.5, 69.0], ["M9", 523.5, 75.0], ["M9", 523.5, 81.0], ["M9", 529.5, 69.0], ["M9", 529.5, 75.0], ["M9", 529.5, 81.0],
-  ["M9", 67.5, 119.0], ["M9", 67.5, 125.0], ["M9", 73.5, 119.0], ["M9", 73.5, 125.0], ["M9", 79.5, 119.0], ["M9", 79.5, 125.0],
-  ["M9", 169.5, 119.0], ["M9", 169.5, 125.0], ["M9", 175.5, 119.0], ["M9", 175.5, 125.0], ["M9", 181.5, 119.0], ["M9", 181.5, 125.0],
-  ["M9", 271.5, 119.0], ["M9", 271.5, 125.0], ["M9", 277.5, 119.0], ["M9", 277.5, 125.0],
-  ["M9", 367.5, 119.0], ["M9", 367.5, 125.0], ["M9", 373.5, 119.0], ["M9", 373.5, 125.0], ["M9", 379.5, 119.0], ["M9", 379.5, 125.0],
-  ["M9", 469.5, 119.0], ["M9", 469.5, 125.0], ["M9", 475.5, 119.0], ["M9", 475.5, 125.0], ["M9", 481.5, 119.0], ["M9", 481.5, 125.0],
+  ["M9", 67.5, 18.0], ["M9", 67.5, 20.0], ["M9", 67.5, 22.0], ["M9", 67.5, 24.0], ["M9", 67.5, 26.0], ["M9", 67.5, 28.0], ["M9", 67.5, 30.0], ["M9", 67.5, 32.0], ["M9", 73.5, 18.0], ["M9", 73.5, 20.0], ["M9", 73.5, 22.0], ["M9", 73.5, 24.0], ["M9", 73.5, 26.0], ["M9", 73.5, 28.0], ["M9", 73.5, 30.0], ["M9", 73.5, 32.0], ["M9", 79.5, 18.0], ["M9", 79.5, 20.0], ["M9", 79.5, 22.0], ["M9", 79.5, 24.0], ["M9", 79.5, 26.0], ["M9", 79.5, 28.0], ["M9", 79.5, 30.0], ["M9", 79.5, 32.0],
+  ["M9", 169.5, 18.0], ["M9", 169.5, 20.0], ["M9", 169.5, 22.0], ["M9", 169.5, 24.0], ["M9", 169.5, 26.0], ["M9", 169.5, 28.0], ["M9", 169.5, 30.0], ["M9", 169.5, 32.0], ["M9", 175.5, 18.0], ["M9", 175.5, 20.0], ["M9", 175.5, 22.0], ["M9", 175.5, 24.0], ["M9", 175.5, 26.0], ["M9", 175.5, 28.0], ["M9", 175.5, 30.0], ["M9", 175.5, 32.0], ["M9", 181.5, 18.0], ["M9", 181.5, 20.0], ["M9", 181.5, 22.0], ["M9", 181.5, 24.0], ["M9", 181.5, 26.0], ["M9", 181.5, 28.0], ["M9", 181.5, 30.0], ["M9", 181.5, 32.0],
+  ["M9", 271.5, 18.0], ["M9", 271.5, 20.0], ["M9", 271.5, 22.0], ["M9", 271.5, 24.0], ["M9", 271.5, 26.0], ["M9", 271.5, 28.0], ["M9", 271.5, 30.0], ["M9", 271.5, 32.0], ["M9", 277.5, 18.0], ["M9", 277.5, 20.0], ["M9", 277.5, 22.0], ["M9", 277.5, 24.0], ["M9", 277.5, 26.0], ["M9", 277.5, 28.0], ["M9", 277.5, 30.0], ["M9", 277.5, 32.0],
+  ["M9", 367.5, 18.0], ["M9", 367.5, 20.0], ["M9", 367.5, 22.0], ["M9", 367.5, 24.0], ["M9", 367.5, 26.0], ["M9", 367.5, 28.0], ["M9", 367.5, 30.0], ["M9", 367.5, 32.0], ["M9", 373.5, 18.0], ["M9", 373.5, 20.0], ["M9", 373.5, 22.0], ["M9", 373.5, 24.0], ["M9", 373.5, 26.0], ["M9", 373.5, 28.0], ["M9", 373.5, 30.0], ["M9", 373.5, 32.0], ["M9", 379.5, 18.0], ["M9", 379.5, 20.0], ["M9", 379.5, 22.0], ["M9", 379.5, 24.0], ["M9", 379.5, 26.0], ["M9", 379.5, 28.0], ["M9", 379.5, 30.0], ["M9", 379.5, 32.0],
+  ["M9", 469.5, 18.0], ["M9", 469.5, 20.0], ["M9", 469.5, 22.0], ["M9", 469.5, 24.0], ["M9", 469.5, 26.0], ["M9", 469.5, 28.0], ["M9", 469.5, 30.0], ["M9", 469.5, 32.0], ["M9", 475.5, 18.0], ["M9", 475.5, 20.0], ["M9", 475.5, 22.0], ["M9", 475.5, 24.0], ["M9", 475.5, 26.0], ["M9", 475.5, 28.0], ["M9", 475.5, 30.0], ["M9", 475.5, 32.0], ["M9", 481.5, 18.0], ["M9", 481.5, 20.0], ["M9", 481.5, 22.0], ["M9", 481.5, 24.0], ["M9", 481.5, 26.0], ["M9", 481.5, 28.0], ["M9", 481.5, 30.0], ["M9", 481.5, 32.0],
+  ["M9", 19.5, 68.0], ["M9", 19.5, 70.0], ["M9", 19.5, 72.0], ["M9", 19.5, 74.0], ["M9", 19.5, 76.0], ["M9", 19.5, 78.0], ["M9", 19.5, 80.0], ["M9", 19.5, 82.0], ["M9", 25.5, 68.0], ["M9", 25.5, 70.0], ["M9", 25.5, 72.0], ["M9", 25.5, 74.0], ["M9", 25.5, 76.0], ["M9", 25.5, 78.0], ["M9", 25.5, 80.0], ["M9", 25.5, 82.0], ["M9", 31.5, 68.0], ["M9", 31.5, 70.0], ["M9", 31.5, 72.0], ["M9", 31.5, 74.0], ["M9", 31.5, 76.0], ["M9", 31.5, 78.0], ["M9", 31.5, 80.0], ["M9", 31.5, 82.0],
+  ["M9", 121.5, 68.0], ["M9", 121.5, 70.0], ["M9", 121.5, 72.0], ["M9", 121.5, 74.0], ["M9", 121.5, 76.0], ["M9", 121.5, 78.0], ["M9", 121.5, 80.0], ["M9", 121.5, 82.0], ["M9", 127.5, 68.0], ["M9", 127.5, 70.0], ["M9", 127.5, 72.0], ["M9", 127.5, 74.0], ["M9", 127.5, 76.0], ["M9", 127.5, 78.0], ["M9", 127.5, 80.0], ["M9", 127.5, 82.0],
+  ["M9", 217.5, 68.0], ["M9", 217.5, 70.0], ["M9", 217.5, 72.0], ["M9", 217.5, 74.0], ["M9", 217.5, 76.0], ["M9", 217.5, 78.0], ["M9", 217.5, 80.0], ["M9", 217.5, 82.0], ["M9", 223.5, 68.0], ["M9", 223.5, 70.0], ["M9", 223.5, 72.0], ["M9", 223.5, 74.0], ["M9", 223.5, 76.0], ["M9", 223.5, 78.0], ["M9", 223.5, 80.0], ["M9", 223.5, 82.0], ["M9", 229.5, 68.0], ["M9", 229.5, 70.0], ["M9", 229.5, 72.0], ["M9", 229.5, 74.0], ["M9", 229.5, 76.0], ["M9", 229.5, 78.0], ["M9", 229.5, 80.0], ["M9", 229.5, 82.0],
+  ["M9", 319.5, 68.0], ["M9", 319.5, 70.0], ["M9", 319.5, 72.0], ["M9", 319.5, 74.0], ["M9", 319.5, 76.0], ["M9", 319.5, 78.0], ["M9", 319.5, 80.0], ["M9", 319.5, 82.0], ["M9", 325.5, 68.0], ["M9", 325.5, 70.0], ["M9", 325.5, 72.0], ["M9", 325.5, 74.0], ["M9", 325.5, 76.0], ["M9", 325.5, 78.0], ["M9", 325.5, 80.0], ["M9", 325.5, 82.0], ["M9", 331.5, 68.0], ["M9", 331.5, 70.0], ["M9", 331.5, 72.0], ["M9", 331.5, 74.0], ["M9", 331.5, 76.0], ["M9", 331.5, 78.0], ["M9", 331.5, 80.0], ["M9", 331.5, 82.0],
+  ["M9", 421.5, 68.0], ["M9", 421.5, 70.0], ["M9", 421.5, 72.0], ["M9", 421.5, 74.0], ["M9", 421.5, 76.0], ["M9", 421.5, 78.0], ["M9", 421.5, 80.0], ["M9", 421.5, 82.0], ["M9", 427.5, 68.0], ["M9", 427.5, 70.0], ["M9", 427.5, 72.0], ["M9", 427.5, 74.0], ["M9", 427.5, 76.0], ["M9", 427.5, 78.0], ["M9", 427.5, 80.0], ["M9", 427.5, 82.0],
+  ["M9", 517.5, 68.0], ["M9", 517.5, 70.0], ["M9", 517.5, 72.0], ["M9", 517.5, 74.0], ["M9", 517.5, 76.0], ["M9", 517.5, 78.0], ["M9", 517.5, 80.0], ["M9", 517.5, 82.0], ["M9", 523.5, 68.0], ["M9", 523.5, 70.0], ["M9", 523.5, 72.0], ["M9", 523.5, 74.0], ["M9", 523.5, 76.0], ["M9", 523.5, 78.0], ["M9", 523.5, 80.0], ["M9", 523.5, 82.0], ["M9", 529.5, 68.0], ["M9", 529.5, 70.0], ["M9", 529.5, 72.0], ["M9", 529.5, 74.0], ["M9", 529.5, 76.0], ["M9", 529.5, 78.0], ["M9", 529.5, 80.0], ["M9", 529.5, 82.0],
+  ["M9", 67.5, 118.0], ["M9", 67.5, 120.0], ["M9", 67.5, 122.0], ["M9", 67.5, 124.0], ["M9", 67.5, 126.0], ["M9", 67.5, 128.0], ["M9", 67.5, 130.0], ["M9", 73.5, 118.0], ["M9", 73.5, 120.0], ["M9", 73.5, 122.0], ["M9", 73.5, 124.0], ["M9", 73.5, 126.0], ["M9", 73.5, 128.0], ["M9", 73.5, 130.0], ["M9", 79.5, 118.0], ["M9", 79.5, 120.0], ["M9", 79.5, 122.0], ["M9", 79.5, 124.0], ["M9", 79.5, 126.0], ["M9", 79.5, 128.0], ["M9", 79.5, 130.0],
+  ["M9", 169.5, 118.0], ["M9", 169.5, 120.0], ["M9", 169.5, 122.0], ["M9", 169.5, 124.0], ["M9", 169.5, 126.0], ["M9", 169.5, 128.0], ["M9", 169.5, 130.0], ["M9", 175.5, 118.0], ["M9", 175.5, 120.0], ["M9", 175.5, 122.0], ["M9", 175.5, 124.0], ["M9", 175.5, 126.0], ["M9", 175.5, 128.0], ["M9", 175.5, 130.0], ["M9", 181.5, 118.0], ["M9", 181.5, 120.0], ["M9", 181.5, 122.0], ["M9", 181.5, 124.0], ["M9", 181.5, 126.0], ["M9", 181.5, 128.0], ["M9", 181.5, 130.0],
+  ["M9", 271.5, 118.0], ["M9", 271.5, 120.0], ["M9", 271.5, 122.0], ["M9", 271.5, 124.0], ["M9", 271.5, 126.0], ["M9", 271.5, 128.0], ["M9", 271.5, 130.0], ["M9", 277.5, 118.0], ["M9", 277.5, 120.0], ["M9", 277.5, 122.0], ["M9", 277.5, 124.0], ["M9", 277.5, 126.0], ["M9", 277.5, 128.0], ["M9", 277.5, 130.0],
+  ["M9", 367.5, 118.0], ["M9", 367.5, 120.0], ["M9", 367.5, 122.0], ["M9", 367.5, 124.0], ["M9", 367.5, 126.0], ["M9", 367.5, 128.0], ["M9", 367.5, 130.0], ["M9", 373.5, 118.0], ["M9", 373.5, 120.0], ["M9", 373.5, 122.0], ["M9", 373.5, 124.0], ["M9", 373.5, 126.0], ["M9", 373.5, 128.0], ["M9", 373.5, 130.0], ["M9", 379.5, 118.0], ["M9", 379.5, 120.0], ["M9", 379.5, 122.0], ["M9", 379.5, 124.0], ["M9", 379.5, 126.0], ["M9", 379.5, 128.0], ["M9", 379.5, 130.0],
+  ["M9", 469.5, 118.0], ["M9", 469.5, 120.0], ["M9", 469.5, 122.0], ["M9", 469.5, 124.0], ["M9", 469.5, 126.0], ["M9", 469.5, 128.0], ["M9", 469.5, 130.0], ["M9", 475.5, 118.0], ["M9", 475.5, 120.0], ["M9", 475.5, 122.0], ["M9", 475.5, 124.0], ["M9", 475.5, 126.0], ["M9", 475.5, 128.0], ["M9", 475.5, 130.0], ["M9", 481.5, 118.0], ["M9", 481.5, 120.0], ["M9", 481.5, 122.0], ["M9", 481.5, 124.0], ["M9", 481.5, 126.0], ["M9", 481.5, 128.0], ["M9", 481.5, 130.0],
 ]
 
 [files]

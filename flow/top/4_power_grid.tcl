@@ -12,10 +12,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M7, M8 and M9 carry the supply from the bumps. M8 and M9 cover the whole die. the
 # M8 to M9 and M6 to M7 cuts are spread to the kit's via spacing.
 # bumps sit on a 50 um grid from (25 um, 25 um), VDD and VSS alternating. M8 and M9
-# straps are 1.8 um wide, near the deck's 2 um limit, 1.2 um apart and 6 um pitch for each
-# net, and M7 straps run every 5.4 um: with 1.6 um straps at 10 um and M7 at 10.8 um the
-# tiles' pins dropped 3.3% at sign-off, most of it across the mesh between the bumps.
-# every 16 um pad covers at least two M9 straps of its own net.
+# straps are 1.96 um wide, just inside the deck's 2 um limit, 1.04 um apart (the wide-metal
+# spacing is 1 um) and 6 um pitch for each net, and M7 straps run every 5.4 um: with 1.6 um
+# straps at 10 um and M7 at 10.8 um the tiles' pins dropped 3.3% at sign-off, and 2.0% with
+# 1.8 um straps. every 16 um pad covers at least two M9 straps of its own net.
 set block [ord::get_db_block]
 set core_x [expr {double([[$block getCoreArea] xMin]) / [$block getDbUnitsPerMicron]}]
 set bump_offset [expr {fmod(22.5 - $core_x, 6.0)}]
@@ -25,9 +25,9 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.512 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 2.0 \
+add_pdn_stripe -grid top -layer M8 -width 1.96 -spacing 1.04 -pitch 6.0 -offset 2.0 \
   -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing 1.2 -pitch 6.0 -offset $bump_offset \
+add_pdn_stripe -grid top -layer M9 -width 1.96 -spacing 1.04 -pitch 6.0 -offset $bump_offset \
   -starts_with POWER -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

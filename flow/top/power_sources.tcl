@@ -21,7 +21,8 @@ foreach net {VDD VSS} {
 
 # feed points
 # 16 um pads on a 50 um grid from (25 um, 25 um), VDD where the column and row numbers
-# add up to an even number. three points on each strap of the pad's net beneath it.
+# add up to an even number. the pad meets each strap of its net beneath it over its whole
+# height, so each such strap gets a point every 2 um along it.
 set file [open build/action_pipeline/power_sources.toml w]
 puts $file "\[power\]"
 foreach net {VDD VSS} {
@@ -36,7 +37,7 @@ foreach net {VDD VSS} {
       set points {}
       foreach strap [dict get $straps $net] {
         if {abs($strap - $x) < 8.0} {
-          foreach offset {-6 0 6} {
+          foreach offset {-7 -5 -3 -1 1 3 5 7} {
             # a pad near the die edge overhangs it, and a point past the strap's end
             # would lie on no wire
             if {$y + $offset < $height - 0.5} {
