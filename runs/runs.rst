@@ -119,11 +119,39 @@ otherwise. Hold is at FF. Area is the standard-cell area without taps and fill.
      - 0
      - 0 router markers
      - 3,834 um2 placed, 56.2% at global route
+   * - top-route-4
+     - top
+     - shift-mode hold sessions, spine straps, hop check; sign-off stopped before DRC
+     - met (sign-off), +70.3 (flow)
+     - 0
+     - met in every mode (sign-off)
+     - 0
+     - not run
+     - 963 um2 own cells
+   * - top-route-5
+     - top
+     - M7 at 5.4 um, M8 and M9 1.8 um at 6 um; sign-off stopped after IR
+     - met (sign-off)
+     - 0
+     - met (sign-off)
+     - 0
+     - not run
+     - 963 um2 own cells
+   * - top-route-6
+     - top
+     - M8 and M9 1.96 um, bumps fed along the whole pad; full sign-off
+     - @T6_SETUP@
+     - 0
+     - @T6_HOLD@
+     - 0
+     - @T6_DRC@
+     - @T6_AREA@
 
 Records: `tile-synth-trials`_, `tile-place-1 and tile-place-2`_, `top-place-1`_,
 `tile-route-1`_, `top-route-1`_, `tile-clock-trials`_, `top-clock-trials`_,
 `tile-route-2`_, `top-route-2`_, `own-check-probes`_, `tile-route-3`_, `top-route-3`_,
-`tile-route-4`_ and `tile-eco-probe`_ below.
+`tile-route-4`_, `tile-eco-probe`_, `top-route-4`_, `own-check-probes-2`_ and
+`top-route-5 and top-route-6`_ below.
 
 tile-synth-trials
 -----------------
@@ -444,7 +472,7 @@ the shift mode, where the AXI registers take clk through the divider's test bypa
 own-check-probes
 ----------------
 
-Each of the project's own checks that this session wrote or changed was run once on a bad
+Each of the project's own checks written or changed up to then was run once on a bad
 input, on the netlists of `top-route-2`_ with one edit to a copy of the top's netlist.
 
 .. list-table::
@@ -702,3 +730,124 @@ nets were not held to the clock targets, the cause of the 396 violations was not
 and the top was not routed again. After the ECO route the tile held 14 new cut nets, so
 the procedure must run in every ECO round. The flow's ECO stages still change thresholds
 only, because after `tile-route-4`_ and top-route-4 they had nothing to add.
+
+top-route-4
+-----------
+
+The top on the views of `tile-route-4`_, from the floorplan to GDS, with three changes.
+
+Shift hold. The ``flow`` constraints now keep the hold check of ``scan_en``. A first try
+with ``set_multicycle_path 11 -hold`` stopped the tree stage: the AXI registers' capture
+period is two core periods, and a hold multiplier counted in launch periods put the check
+9.2 ns early (WNS -9,160 ps at FF). It is ``-hold 11 -end`` now. Re-reading the
+constraints in one session in another mode also failed (an input delay with a reference
+pin cannot be replaced), so each hold repair runs in a session of its own mode and corner:
+the flow mode at FF, then the shift mode at FF and at SS, after the tree and again at
+global routing. After the tree the shift sessions found 56 endpoints at FF (116 buffers)
+and none at SS.
+
+Spine grid. The top's straps came within 5 um of every tile edge, which left the last 12
+um of the spine beside tiles 0 and 7 on one M5 strap. They now come within 1 um on the
+spine's side of those two tiles. The own IR script on the placed top put the spine at 6 to
+10 mV at full load (1.4% at most) against 16 to 28 mV in top-route-3's sign-off, apart from
+one clock gate that drives 384 registers unbuffered before the tree.
+
+Hops. The final stage reports the hops into tile 0 and out of tile 7 and fails below 10 ps
+(setup at SS, hold at FF). Setup +418.7 and +307.0 ps, hold +26.5 and +38.9 ps.
+
+The sign-off run was stopped before DRC. Met: slack in every mode and corner (63 items,
+``shift`` hold among them), clocks, electrical, equivalence, LVS, bench, coverage, mutants.
+Missed:
+
+- gatesim: every test of seed 1 failed at edge 7 with ``update_irq 1, expected 0``. The
+  bench judged ``update_irq`` from the start of the AXI reset, which reaches IRQ_STATUS
+  and IRQ_ENABLE through a synchronizer and two plain stages, so a random initial state
+  showed for up to four AXI cycles. The new netlist only reordered the random values. The
+  bench now judges ``update_irq`` from the fifth AXI cycle of a reset, as the interface
+  specification now states, and gate simulation then passed (22 of 22).
+- IR: 3.32% (VDD) at the centre of tile 7's pins and 3.90% (VSS) at the spine beside tile 7
+  (23.0, 40.5 um), against 1.8%. The drop at the tiles' pins, 18 to 23 mV at the centre of
+  every tile against 4 to 9 mV in the channels, pointed at the mesh between the bumps.
+
+own-check-probes-2
+------------------
+
+The own checks added for the hand-off were each run on the final files of `top-route-3`_
+and `tile-route-3`_ (kept aside while the closure runs went on) and once on a bad input.
+The netlist simulations run without delays: the cell models come from the kit's Liberty
+and hold no timing, so an SDF file from the routed parasitics has nothing to annotate in
+Icarus or Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Good input
+     - Bad input and result
+   * - ``make bist-netlist``
+     - IDCODE 0x15A70001, BYPASS, March C- passes on both SRAMs; a stuck-at bit and a
+       coupling fault in each SRAM's model fail that SRAM only (5 runs, Icarus)
+     - an expected IDCODE of 0x15A70002 and an unexpected fault: ``bist netlist: 2 runs
+       FAIL``; a missing netlist: ``FAIL: bist netlist: ... is missing``
+   * - ``make scan-capture``
+     - 16 chains, 32,274 flops loaded, captured (16,020 changed) and unloaded as captured
+       (Verilator)
+     - one expected bit flipped in the load and in the unload check: ``scan capture:
+       FAIL``; a chain file naming a flop that does not exist: the bench does not build,
+       FAIL
+   * - ``make power``
+     - idle 5.8% and quarter load 30.7% of 162.7 mW, both SRAMs counted while a copy runs
+     - the idle activity given as the full load: four ``FAIL: power workload`` lines and
+       both shares FAIL
+   * - ``make ir-map``, sum from bump to cell
+     - tile path 1.75% (VDD) and 2.13% (VSS) against 3%; top cells 3.96% and 3.81%, FAIL
+     - a tile report edited to 2.5%: ``bump to tile cell 3.27 %, limit 3.00 %: FAIL``; a
+       missing tile report: ``FAIL: missing ...``
+   * - hop check of the top's final stage
+     - hops into tile 0 and out of tile 7 met at 10 ps
+     - a margin of 500 ps: both hops ``missed`` at SS and at FF
+   * - ``make manifest-check``
+     - 25 views match
+     - a deleted netlist and a changed chain file: ``manifest check: FAIL, 23 of 25``; a
+       GDS streamed again and a SPEF written again passed, since dates are not compared
+
+top-route-5 and top-route-6
+---------------------------
+
+The sign-off of `top-route-4`_ put the worst VDD drop at the centre of every tile's
+pins, 18 to 23 mV against 4 to 9 mV in the channels beside them. Sign-off draws each
+tile's current from the centre of its M6 pin shapes, which the top's M7 straps cross, and
+the current reaches them over the M8 and M9 mesh from bumps up to 45 um away. Two runs
+widened that path, each from the power grid stage with the bump table written again from
+the new straps (``make top-power-sources``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Grid
+     - VDD
+     - VSS
+   * - top-route-3
+     - M7 0.544 um at 10.8 um, M8 and M9 1.6 um at 10 um, straps 5 um from every tile
+     - 3.98%
+     - 4.12%
+   * - top-route-4
+     - straps within 1 um of tiles 0 and 7 on the spine's side
+     - 3.32% (tile 7)
+     - 3.90% (spine)
+   * - top-route-5
+     - M7 at 5.4 um, M8 and M9 1.8 um at 6 um
+     - 2.01% (tile 4)
+     - met
+   * - top-route-6
+     - M8 and M9 1.96 um at 6 um, each pad fed every 2 um along its straps
+     - @T6_VDD@
+     - @T6_VSS@
+
+The M8 and M9 straps of top-route-6 are as wide as the deck allows (2 um), 1.04 um apart
+(the wide-metal spacing is 1 um). The pad of a bump covers 16 um of each strap of its net
+beneath it, and the table now feeds each such strap at a point every 2 um instead of at
+three points 6 um apart.
+
+@T6_TEXT@

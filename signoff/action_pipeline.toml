@@ -135,6 +135,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's flops are swapped for scan flops and stitched into the chains after placement, and the chains then reach each tile's scan_in from the top's flops or the previous tile. inside a tile scan_in reaches only SI pins, which scan_en = 0 deselects, so the tiles' scan_in pins are held too"
 
+# committed views of the top, compared with each build
+[[rebuilt]]
+committed = "views/action_pipeline.lef"
+built = "build/action_pipeline/action_pipeline.lef"
+
+[[rebuilt]]
+committed = "views/action_pipeline_slow.lib"
+built = "build/action_pipeline/action_pipeline_slow.lib"
+
+[[rebuilt]]
+committed = "views/action_pipeline_typical.lib"
+built = "build/action_pipeline/action_pipeline_typical.lib"
+
+[[rebuilt]]
+committed = "views/action_pipeline_fast.lib"
+built = "build/action_pipeline/action_pipeline_fast.lib"
+
 # supply bumps
 # 16 um pads on a 50 um grid from (25 um, 25 um), VDD where the column and row numbers
 # add up to an even number and VSS elsewhere. each pad is fed at eight points, 2 um apart
