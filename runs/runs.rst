@@ -140,12 +140,12 @@ otherwise. Hold is at FF. Area is the standard-cell area without taps and fill.
    * - top-route-6
      - top
      - M8 and M9 1.96 um, bumps fed along the whole pad; full sign-off
-     - @T6_SETUP@
+     - +72.3 (sign-off)
      - 0
-     - @T6_HOLD@
+     - +3.9 (sign-off)
      - 0
-     - @T6_DRC@
-     - @T6_AREA@
+     - clean (sign-off)
+     - 901 um2 own cells
 
 Records: `tile-synth-trials`_, `tile-place-1 and tile-place-2`_, `top-place-1`_,
 `tile-route-1`_, `top-route-1`_, `tile-clock-trials`_, `top-clock-trials`_,
@@ -666,6 +666,7 @@ Worst paths of the sign-off run::
                      7.7 ps  s0_data[204] -> s1_data[234] (SI)
                      8.5 ps  hdr_in_data[380] -> s0_data[380]
     shift setup SS   4364.7 ps  scan_lockup_7 -> scan_out[7]
+    shift hold SS      32.8 ps  hdr_in_data[380] -> s0_data[380]
     shift hold FF    as func (the same three paths)
 
 The setup slack of 0.5 ps is the thinnest margin of the tile. It holds only while the
@@ -842,12 +843,39 @@ the new straps (``make top-power-sources``).
      - met
    * - top-route-6
      - M8 and M9 1.96 um at 6 um, each pad fed every 2 um along its straps
-     - @T6_VDD@
-     - @T6_VSS@
+     - 1.777% (tile 4)
+     - 1.615% (tile 6)
 
 The M8 and M9 straps of top-route-6 are as wide as the deck allows (2 um), 1.04 um apart
 (the wide-metal spacing is 1 um). The pad of a bump covers 16 um of each strap of its net
 beneath it, and the table now feeds each such strap at a point every 2 um instead of at
 three points 6 um apart.
 
-@T6_TEXT@
+Sign-off of top-route-6, whole run on the views of `tile-route-4`_: **SIGNOFF PASS**, 29
+checks (``rebuilt`` had no entries in that run, because they had been lost with the old
+bump table; restored, it passed 4 of 4 on the same build). Setup +72.3 ps and hold +3.9 ps
+over every mode and corner, ``shift`` hold among them, DRC clean on the judged rules (1,061
+s), LVS traced, ``levels`` on the tile's pass. IR 1.777% (VDD) and 1.615% (VSS) against
+1.8%, so the VDD margin is 0.02 points. The hops into tile 0 and out of tile 7 kept +416.9
+and +304.4 ps of setup at SS and +24.6 and +52.6 ps of hold at FF.
+
+Worst paths of the sign-off run::
+
+    func setup SS    72.3 ps  hdr_in_tenant[0] -> u_header_input.stamp_epoch
+                    132.9 ps  u_tile3 -> u_tile4
+                    133.6 ps  u_reset_stretcher.reset_hold -> u_axi_slave.rdata[4]
+    func hold FF      4.2 ps  u_ram_arbiter.port1_address[0] -> u_ram1.u_macro
+                      4.6 ps  u_ram_arbiter.port0_we -> u_ram0.u_macro
+                      5.1 ps  u_ram_arbiter.port1_address[3] -> u_ram1.u_macro
+    mbist            as func (the same paths)
+    shift setup SS  510.1 ps  u_memory_bist.pass[0] -> u_tap.data_shift[1] (tck)
+    shift hold SS    30.9 ps  u_header_input.stamp_tenant[1] -> u_header_input.stamp_valid
+                     31.6 ps  u_header_input.stamp_data[198] -> u_image_loader.fetch_tile[1]
+                     32.1 ps  scan_en -> u_axi_slave.w_data[25] (SE)
+    shift hold FF     3.9 ps  scan_en -> u_axi_slave.w_data[25] (SE)
+                      4.2 ps  u_ram_arbiter.port1_address[0] -> u_ram1.u_macro
+                      4.4 ps  scan_en -> u_axi_slave.aw_address[8] (SE)
+
+The flow mode's own report at SS shows -4.6 ps of hold from ``scan_en`` to six AXI
+registers on the divided clock. No sign-off mode has that path: ``func`` and ``mbist``
+hold ``scan_en`` at 0, and ``shift`` clocks the AXI registers from ``clk``.
