@@ -256,11 +256,12 @@ if {$level eq "action_pipeline"} {
     }
   }
 } else {
-  # the tile has no bumps. the top feeds it where its M7 straps, 10.8 um apart, cross the
-  # tile's M6 straps. so the M6 pins, which would make every M6 node a source, are taken
-  # off, and the solver feeds the M6 straps under a pattern of M7 straps at that pitch.
+  # the tile has no bumps. the top feeds it where its M7 straps, 5.4 um apart for each
+  # net, cross the tile's M6 straps. so the M6 pins, which would make every M6 node a
+  # source, are taken off, and the solver feeds the M6 straps under a pattern of M7 straps
+  # at that pitch.
   set track_pitch [expr {[[[ord::get_db_tech] findLayer M7] getPitch] / double($micron)}]
-  set tracks [expr {round(10.8 / $track_pitch)}]
+  set tracks [expr {round(5.4 / $track_pitch)}]
   set_pdnsim_source_settings -strap_track_pitch $tracks
   foreach net {VDD VSS} {
     foreach port [[$block findNet $net] getBTerms] {
