@@ -168,7 +168,8 @@ show the fix.
        the AXI registers' period is two core periods there), and the hold repair after the
        tree and at global routing runs in a session of the ``shift`` mode at FF and at SS
        as well. The tile's constraints already held the check.
-     - top-route-4 and later: sign-off ``shift`` hold met at SS, TT and FF at both levels
+     - top-route-4 and later, signoff-clean-1: sign-off ``shift`` hold met at SS, TT and FF
+       at both levels (top +30.9 ps at SS, +3.9 ps at FF)
    * - C2
      - The tile leaves 15 data pins over 320 ps at SS and 11 clock pins over 60 ps at TT to
        a routed ECO that cannot add cells.
@@ -202,8 +203,10 @@ show the fix.
      - serious
      - The top's straps come within 1 um of tiles 0 and 7 on the spine's side (half a
        channel elsewhere), so the spine's last columns reach an M5 strap and M7. M7 straps
-       run every 5.4 um, and M8 and M9 straps are 1.8 um wide at a 6 um pitch a net.
-     - top-route-4, top-route-5
+       run every 5.4 um, and M8 and M9 straps are 1.96 um wide at a 6 um pitch a net, each
+       bump pad feeding its straps every 2 um. The spine's columns were judged on the
+       placed top with the own IR script; the mesh needed two more runs.
+     - top-route-4 to top-route-6: 3.32%, 2.01% and 1.777% (VDD) at sign-off, 1.615% (VSS)
    * - C6
      - The top's register tree is aimed a constant 30 ps ahead of the tiles' registers, a
        figure measured on one run.
@@ -211,11 +214,12 @@ show the fix.
      - The flow's final stage fails when the hops into tile 0 and out of tile 7 keep less
        than 10 ps of setup slack at SS or hold slack at FF, and reports them at global
        routing.
-     - top-route-4: +418.7 and +307.0 ps setup at SS, +26.5 and +38.9 ps hold at FF
+     - top-route-6: +416.9 and +304.4 ps setup at SS, +24.6 and +52.6 ps hold at FF
    * - C7
      - No whole sign-off run has read the pending list, and ``make signoff`` has never run
        from a clean checkout.
      - serious
-     - ``make signoff`` runs from a clean checkout with ``build/`` linked to an empty folder.
-     - signoff-clean-1
+     - ``make signoff`` ran from a clean checkout with ``build/`` linked to an empty folder,
+       with the pending list empty.
+     - signoff-clean-1: SIGNOFF PASS on both levels, own scripts and manifest check pass
 

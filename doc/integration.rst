@@ -10,7 +10,10 @@ each of its 16 packet pipelines. What is seen at the ports and registers is spec
 interface specification (Action pipeline interface). Every figure here names the run that
 made it (Runs).
 
-The design is not signed off. Its open items are listed under `Known limits`_.
+Both levels pass the sign-off command, the tile in tile-route-4 and the block, on the
+tile's views, in top-route-6, and ``make signoff`` on a clean checkout repeated both
+layouts file for file and both passes (signoff-clean-1). The remaining limits are listed
+under `Known limits`_.
 
 Hand-off views
 --------------
@@ -63,15 +66,16 @@ with the extracted parasitics of that corner. They use the constraints without
 ``SIGNOFF_MODE`` (functional clocks, ``test_mode`` at 0) and with ideal input drivers, so
 that a driving cell on ``clk`` is not counted into every arc.
 
-The GDS of the block contains the tile's layout. Its ``stage_tile`` cell holds the same
-358,808 shapes and 92 child cells as the tile's own GDS and is placed eight times. The
-SRAM cells are empty (see `Known limits`_).
+The GDS of the block contains the tile's layout. In top-route-6 its ``stage_tile`` cell
+holds the same 362,863 shapes and 99 child cells as the tile's own GDS and is placed eight
+times. The SRAM cells are empty (see `Known limits`_).
 
 Pins of the block
 -----------------
 
 Every signal pin lies on the west edge, in bands from north to south, and pins alternate
-between M4 and M6. Positions are the pin centers above the south edge.
+between M4 and M6. Positions are the pin centers above the south edge in the abstract of
+top-route-6.
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +157,8 @@ Pins of the tile
 
 Inputs lie on the west edge and outputs on the east edge at the same heights, so that
 abutting tiles connect straight across a channel. In the mirrored south row the tile
-receives on its east edge. Positions are the pin centers above the south edge.
+receives on its east edge. Positions are the pin centers above the south edge in the
+abstract of tile-route-4.
 
 .. list-table::
    :header-rows: 1
@@ -229,35 +234,35 @@ sessions that write the timing views. Sign-off drives ``clk`` through a BUFx4 an
      - Deparser window (ps)
      - ``axi_clk`` arrival (ps)
    * - SS
-     - 460.8
-     - 470.2
-     - 452.8 to 485.8
-     - 435.8 to 468.8
-     - 488.9
+     - 450.8
+     - 460.2
+     - 442.8 to 475.8
+     - 425.8 to 458.8
+     - 474.9
    * - TT
-     - 373.2
-     - 379.3
-     - 365.2 to 398.2
-     - 348.2 to 381.2
-     - 379.1
+     - 361.7
+     - 367.7
+     - 353.7 to 386.7
+     - 336.7 to 369.7
+     - 362.8
    * - FF
-     - 327.0
-     - 331.3
-     - 319.0 to 352.0
-     - 302.0 to 335.0
-     - 320.0
+     - 314.8
+     - 319.1
+     - 306.8 to 339.8
+     - 289.8 to 322.8
+     - 303.0
 
 Arrival, windows and ``axi_clk`` come from the timing view sessions on the final files of
-top-route-3, the sign-off column from the sign-off run of top-route-3. In that run the
-registers on the core-clock port paths lay within 24.1 ps (SS), 19.1 ps (TT) and 15.5 ps
+top-route-6, the sign-off column from the sign-off run of top-route-6. In that run the
+registers on the core-clock port paths lay within 11.1 ps (SS), 8.4 ps (TT) and 6.2 ps
 (FF) of the mean.
 
-Each timing view also states a clock tree path. The block's lies close to the arrival at
-the tiles' clock pins, which a session on the same files put at 245 to 296 ps at SS with
-the 5% derates. It is not the arrival at the block's own registers, which is part of the
-view's arcs. A chip clock tree that balanced the parser and deparser against the clock
-tree path would clock them 180 to 210 ps early at SS, so they must be balanced against the
-arrival in the table above.
+Each timing view also states a clock tree path. The block's follows the arrival at the
+tiles' clock pins, which the final stage of top-route-6 put at 282.0 to 291.1 ps at SS with
+the BUFx4 driver and the 5% late derate. It is not the arrival at the block's own
+registers, which is part of the view's arcs. A chip clock tree that balanced the parser
+and deparser against the clock tree path would clock them 184 to 227 ps early at SS, so
+they must be balanced against the arrival in the table above.
 
 .. list-table::
    :header-rows: 1
@@ -268,20 +273,20 @@ arrival in the table above.
      - Tile view, clock tree path (ps)
      - Tile registers, sign-off mean (ps)
    * - SS
-     - 248.4 to 281.7
-     - 188.6 to 260.7
-     - 245.3
+     - 223.4 to 267.1
+     - 189.2 to 272.7
+     - 254.7
    * - TT
-     - 210.6 to 238.0
-     - 149.1 to 204.5
-     - 190.1
+     - 187.4 to 219.9
+     - 151.5 to 217.5
+     - 197.4
    * - FF
-     - 190.4 to 215.2
-     - 128.8 to 176.4
-     - 162.2
+     - 168.5 to 197.2
+     - 132.0 to 189.0
+     - 168.4
 
-The view figures are rising edges from the views of top-route-3 and tile-route-3, and the
-tile's mean comes from the sign-off run of tile-route-3.
+The view figures are rising edges from the views of top-route-6 and tile-route-4, and the
+tile's mean comes from the sign-off run of tile-route-4.
 
 Port budgets
 ------------
@@ -379,9 +384,10 @@ Scan
 
 Sixteen chains run from ``scan_in[k]`` to ``scan_out[k]`` through the spine and all eight
 tiles in pipeline order, with a lockup latch where each chain leaves a tile. The chain
-order files list every flip-flop and whether it inverts. In top-route-3 the chains held
-2,015 to 2,023 flip-flops each, and all sixteen shifted in the project's scan shift
-simulation of the final netlists.
+order files list every flip-flop and whether it inverts. In top-route-6 the chains hold
+2,016 to 2,023 flip-flops each. All sixteen shifted in the project's scan shift simulation
+of the final netlists, and a random load, one capture and the unload matched every one of
+the 32,274 scan flip-flops (own scripts, signoff-clean-1, without delays).
 
 .. list-table::
    :header-rows: 1
@@ -451,10 +457,35 @@ Supply
 Supply enters from bumps of 16 um on a 50 um grid on M9, in rows 25, 75 and 125 um above
 the south edge and in columns every 50 um from 25 um east of the west edge. VDD sits where
 the column and row numbers add up to an even number and VSS elsewhere, which gives 17 VDD
-and 16 VSS bumps on this die. The block's grid runs M8 and M9 over the whole die, with M7
-straps over the tile footprints that cross the tiles' M6 straps. The tile's own grid has
-M1 followpins and M5 and M6 straps. The supply is 0.63 V at SS, 0.70 V at TT and 0.77 V at
+and 16 VSS bumps on this die. Each pad feeds every M9 strap of its net beneath it, at a
+point every 2 um along the strap. The supply is 0.63 V at SS, 0.70 V at TT and 0.77 V at
 FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Layer
+     - Straps
+     - Extent
+   * - M9, M8
+     - 1.96 um wide, 6 um pitch for each net
+     - whole die
+   * - M7
+     - every 5.4 um
+     - whole core, across the tiles' M6 straps
+   * - M5, M6
+     - every 5.4 um, as in the tile
+     - spine and channels
+   * - M1, M2
+     - followpins
+     - spine and channels
+
+The block's M5 and M6 straps keep 5 um (half a channel) from the tile edges, because the
+hops between tiles run straight across the channels on M4 and M6. On the spine's side of
+tiles 0 and 7 they come within 1 um, so that the spine's rows beside those tiles reach a
+strap. The tile's own grid has M1 and M2 followpins and M5 and M6 straps, and its M6
+straps are its supply pins.
 
 Static IR drop may reach 3% at 1.25 times full load, which is 2.4% at full load. It is
 shared as 1.8% in the block (bumps to tile pins) and 0.6% in the tile, because the drops
@@ -471,19 +502,21 @@ of the two levels add.
      - Run
    * - Tile
      - 0.6%
-     - 0.653% (4.57 mV)
-     - 0.620% (4.34 mV)
-     - sign-off, tile-route-3
+     - 0.544% (3.81 mV)
+     - 0.499% (3.50 mV)
+     - sign-off, tile-route-4
    * - Block
      - 1.8%
-     - 3.98% (27.8 mV)
-     - 4.12% (28.8 mV)
-     - sign-off, top-route-3
+     - 1.777% (12.4 mV)
+     - 1.615% (11.3 mV)
+     - sign-off, top-route-6
 
-The project's own map at 1.25 times full load agrees that both levels miss. There the tile
-reaches 0.98% (VDD) and 0.94% (VSS) against 0.75%, and the block 3.96% and 3.81% against
-2.25% (top-route-3). The block's worst drop lies at spine cells beside the SRAMs and tile
-0, and the tile's at its input buffers on the west edge.
+In the sign-off runs the block's worst drop lies at the tiles' supply pins (tile 4 for VDD,
+tile 6 for VSS), and the tile's within 12 um of its west edge. The project's own map at
+1.25 times full load, with the tile fed where the block's M7 straps cross its pins, puts
+the tile at 0.70% (VDD) and 0.66% (VSS) against 0.75% and the block at 1.76% and 1.55% against 2.25%. Summed
+from the bump to a cell, the worst supply path runs to 1.76% against 3% (own script,
+signoff-clean-1).
 
 Power
 -----
@@ -499,48 +532,58 @@ Power is given at TT from testbench activity, with 2 mW for each active SRAM.
      - 32 blocks
      - Run
    * - Full load (random headers every cycle, all four tenants, a copy running)
-     - 160.7 mW
-     - 5.14 W
-     - own script, top-route-3
+     - 167.2 mW
+     - 5.35 W
+     - own script, signoff-clean-1
    * - Quarter load (one packet every four cycles, one tenant updating)
-     - 47.9 mW
-     - 1.53 W
-     - own script, top-route-3
+     - 51.2 mW
+     - 1.64 W
+     - own script, signoff-clean-1
    * - Idle (no packets, no writes)
-     - 9.4 mW
-     - 0.30 W
-     - own script, top-route-3
+     - 9.6 mW
+     - 0.31 W
+     - own script, signoff-clean-1
    * - Whole testbench workload
-     - 173.8 mW
-     - 5.56 W
-     - sign-off, top-route-3
+     - 178.3 mW
+     - 5.71 W
+     - sign-off, top-route-6
 
-In the sign-off figure each tile counts with 19.52 mW, the result of its own run
-(tile-route-3), so the eight tiles take 156.1 mW. The block's own standard cells take
-6.9 mW.
+At full load the eight tiles take 156.5 mW (18.7 to 20.8 mW each), the block's own
+standard cells 6.7 mW and the two SRAMs 4 mW, and the clock network (buffers, inverters and
+clock gates of both levels) 30.9 mW of the whole (own script, signoff-clean-1). In the
+sign-off figure each tile counts with 20.09 mW, the result of its own run (tile-route-4),
+so the eight tiles take 160.7 mW there, and the block's own standard cells 6.9 mW.
 
 Known limits
 ------------
 
-* The design is not signed off. The block misses hold in the shift mode by 51 ps, where
-  ``scan_en`` reaches the AXI registers' SE pins early, and both levels miss the IR drop
-  limit. The tile misses the clock pin slew limit (93.4 ps against 60 ps on 11 of 3,905
-  pins) and the slew limit (345.7 ps against 320 ps on 15 pins). Figures are from
-  top-route-3 and tile-route-3.
 * ``fakeram7_256x32`` has no layout in the kit, so its cells in the block's GDS are
   empty. Its timing view is typical only and is used at every corner with a 10% derate,
   so SRAM timing, power and IR drop are estimates.
-* In the block's GDS, 91 of the tile's 92 child cells (kit cells and vias) hold every
+* In the block's GDS, 98 of the tile's 99 child cells (kit cells and vias) hold every
   shape twice. KLayout merges cells of one name when it reads both the kit's GDS and the
-  tile's, and the duplicates lie exactly on top of each other. DRC and LVS of top-route-3
+  tile's, and the duplicates lie exactly on top of each other. DRC and LVS of top-route-6
   passed on this GDS.
 * The block's timing view has no arcs on the AXI ports (``s_axi_*``, ``update_irq``) and
   on ``scan_in[2:0]``, whose registers run on the divided clock, nor on ``test_mode``,
   which the views hold at 0. The AXI ports must be timed on the netlist with its SPEF and
   the hand-off constraints.
-* The setup arc of ``scan_en`` in the slow view asks for 1.82 ns, because its tree is
+* The setup arc of ``scan_en`` in the slow view asks for 1.93 ns, because its tree is
   buffered for the scan clock only. ``scan_en`` is 0 in functional use and switches only
   at the 10 ns scan period.
+* ``update_irq`` is undefined for the first four AXI cycles after ``s_axi_aresetn`` falls,
+  because the reset reaches IRQ_STATUS and IRQ_ENABLE through a synchronizer and two plain
+  stages (interface specification, Resets). The interrupt controller must ignore it over
+  those cycles.
+* The netlist simulations of scan shift, scan capture and memory BIST run without delays.
+  Their cell models are made from the kit's Liberty, which carries no timing, so an SDF
+  file from the routed parasitics has nothing to annotate. Timing rests on static analysis
+  alone.
+* The ECO stages on the routed databases of both levels change thresholds only. When they
+  added buffers, the detailed router stopped with DRT-1231 on a pin that no change had
+  touched, where the router had cut a net's wire over one of its own pins (Runs,
+  tile-eco-probe). Removing the wires of those nets first let a probe route finish, but
+  that route was neither extracted nor timed.
 * The hand-off constraints source the sign-off command's ``sdc.tcl`` for the mean clock
   arrival. A chip-level timer without it must set the port delays against the arrivals
   tabled above.

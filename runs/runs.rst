@@ -146,12 +146,22 @@ otherwise. Hold is at FF. Area is the standard-cell area without taps and fill.
      - 0
      - clean (sign-off)
      - 901 um2 own cells
+   * - signoff-clean-1
+     - both
+     - ``make signoff`` from a clean checkout: both levels to GDS, sign-off, own scripts,
+       manifest check
+     - +0.5 tile, +72.3 top (sign-off)
+     - 0
+     - +7.5 tile, +3.9 top (sign-off)
+     - 0
+     - clean (sign-off)
+     - as tile-route-4 and top-route-6
 
 Records: `tile-synth-trials`_, `tile-place-1 and tile-place-2`_, `top-place-1`_,
 `tile-route-1`_, `top-route-1`_, `tile-clock-trials`_, `top-clock-trials`_,
 `tile-route-2`_, `top-route-2`_, `own-check-probes`_, `tile-route-3`_, `top-route-3`_,
-`tile-route-4`_, `tile-eco-probe`_, `top-route-4`_, `own-check-probes-2`_ and
-`top-route-5 and top-route-6`_ below.
+`tile-route-4`_, `tile-eco-probe`_, `top-route-4`_, `own-check-probes-2`_,
+`top-route-5 and top-route-6`_ and `signoff-clean-1`_ below.
 
 tile-synth-trials
 -----------------
@@ -672,6 +682,8 @@ Worst paths of the sign-off run::
 The setup slack of 0.5 ps is the thinnest margin of the tile. It holds only while the
 flow repeats exactly, which it does at a fixed thread count.
 
+.. image:: stage_tile_routed.png
+
 tile-eco-probe
 --------------
 
@@ -876,6 +888,92 @@ Worst paths of the sign-off run::
                       4.2 ps  u_ram_arbiter.port1_address[0] -> u_ram1.u_macro
                       4.4 ps  scan_en -> u_axi_slave.aw_address[8] (SE)
 
+Global routing of top-route-6 had no overflow, with usage of M2 5.6%, M3 10.5%, M4 11.9%,
+M5 9.9%, M6 15.4% and M7 7.4% (147,876 um of wire); M7 lost 12% of its capacity to the
+denser straps. Detailed routing took 1,033 s on 8 threads.
+
+.. image:: action_pipeline_routed.png
+
+.. image:: action_pipeline_ir.png
+
+The drop map (VDD, M6, own script at 1.25 times full load, signoff-clean-1) and the
+tile's map fed at the top's M7 straps:
+
+.. image:: stage_tile_ir.png
+
 The flow mode's own report at SS shows -4.6 ps of hold from ``scan_en`` to six AXI
 registers on the divided clock. No sign-off mode has that path: ``func`` and ``mbist``
 hold ``scan_en`` at 0, and ``shift`` clocks the AXI registers from ``clk``.
+
+signoff-clean-1
+---------------
+
+``make signoff`` ran in a fresh clone of the repository with ``build/`` linked to an
+empty folder, at 15 cores. The clone was made at f74eea2 and fast-forwarded while the run
+went on: to cb08a65 before the top's power grid stage, to 3adeb69 and 9ccdda9 (the top's
+committed views, its ``[[rebuilt]]`` entries and the recorded figures of top-route-6)
+before the top's sign-off, and to decb2ee (the own IR script's tile feed) before that
+script ran. Each stage ran from the content of decb2ee, since every stage that ran before a
+pull has the same inputs in both commits, and the sign-off command read the files of
+decb2ee except the project's own row of ``signoff/pending``, which names no sign-off check.
+
+Both levels were rebuilt from synthesis. The tile's netlist, abstract and timing views
+came out byte for byte equal to those of `tile-route-4`_, and the top's to those of
+top-route-6. Stage times: tile detailed route 2,935 s, top detailed route 768 s, with the
+tile's sign-off beside the top's flow and the top's beside the own scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Checks
+   * - ``stage_tile``
+     - SIGNOFF PASS
+     - 28 passed, ``record`` 23 of 23 and ``rebuilt`` 4 of 4 among them
+   * - ``action_pipeline``
+     - SIGNOFF PASS
+     - 30 passed, ``levels`` on the tile's pass, ``record`` 24 of 24, ``rebuilt`` 4 of 4
+
+``lock`` was not applicable in the clone, which lies outside the working tree, where the
+originals of the locked limits are kept. It passed in the working tree's runs on the same
+files.
+
+Own scripts on the clean run's final netlists, all PASS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - ``flat-timing``
+     - register to register setup +0.5 ps at SS, hold +4.2 ps at FF, every mode
+   * - ``clock-tree``
+     - insertion 515.0 ps and skew 81.0 ps at SS, 362.0 ps and 62.8 ps at FF
+   * - ``vt-mix``
+     - SLVT 2.0% of 213,574 instances
+   * - ``scan-enable``
+     - 139 lockup latches reach 139 SI pins, each SE from ``scan_en`` through buffers
+   * - ``power``
+     - full load 167.2 mW, quarter load 30.6%, idle 5.7%
+   * - ``ir-map``
+     - tile 0.70% and 0.66% against 0.75%, top 1.76% and 1.55% against 2.25%; bump to cell 1.76% and 1.55% (top cells), 0.98% and 1.00% (tile cells) against 3%
+   * - ``scan-shift``
+     - all 16 chains (2,016 to 2,023 flops each)
+   * - ``scan-capture``
+     - 32,274 flops loaded, 15,986 changed by the capture, all unloaded as captured, without delays
+   * - ``four-state``
+     - 0 of 300 idle cycles with an unknown control output, limit 0
+   * - ``bist-netlist``
+     - IDCODE 0x15A70001 and BYPASS; March C- passes on both SRAMs, and each planted fault fails its own SRAM only (5 runs), without delays
+   * - ``manifest-check``
+     - 25 views match their rows
+
+The Verilator benches of ``scan-shift`` and ``scan-capture`` were built in the clone beside
+the own scripts' loop, which then found them up to date, to save an hour of serial
+builds.
+
+``signoff run --release`` then ran on the working tree's build, whose files equal the
+clean run's, since there the lock check can compare: SIGNOFF PASS on ``stage_tile`` (29
+checks, the tile's own bench left out as the release bars require; the main bench alone
+met the mutant and coverage bars) and on ``action_pipeline`` (31 checks).

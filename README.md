@@ -10,13 +10,19 @@ image loader with two 256 x 32 staging SRAMs, the drain tracker, memory BIST and
 
 ![routed top](runs/action_pipeline_routed.png)
 
-The design is **not signed off**. Both levels are routed to GDS with their ECO stages,
-and the sign-off command has run on both: the tile passed 23 checks and failed three, the
-top passed 26 (DRC and LVS among them) and failed three. Those misses were written into
-`signoff/pending` after the runs, one row each with its figure, and are listed under Open
-items below. A later run limited to the tile's three failing checks read its rows as open;
-no whole run has been made with the list in place.
-The RTL is frozen at commit fb46cba (doc/plan.rst, section RTL freeze).
+## Release 1.0
+
+Release 1.0 is the commit that carries this README. Its build inputs are those of commit
+decb2ee, on which the clean run below was made. Both levels are signed off: the sign-off
+command gives **SIGNOFF PASS** on `stage_tile` (28 checks) and on `action_pipeline` (30 checks), and every own script passes.
+These figures come from `make signoff` on a clean checkout with `build/` linked to an empty
+folder (runs record signoff-clean-1), which rebuilt both levels from synthesis to GDS and
+repeated, file for file, the layouts of tile-route-4 and top-route-6. `signoff/pending`
+is empty.
+
+The RTL is frozen at commit fb46cba (Action pipeline plan, section RTL freeze). The release notes
+are in [doc/release.rst](doc/release.rst), and what the chip team needs to place the block
+is in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
@@ -24,24 +30,31 @@ The RTL is frozen at commit fb46cba (doc/plan.rst, section RTL freeze).
 |---|---|---|---|
 | Throughput | 1 packet per cycle | 1.0 | bench `test=workload` |
 | Latency | at most 45 cycles, 5 a tile | 34, 4 a tile | bench `test=workload` |
-| Core clock, tile | 0.833 ns, every mode, SS to FF, 5% OCV | setup +4.2 ps, hold +6.0 ps (sign-off) | tile-route-3 |
-| Core clock, top | 0.833 ns, every mode, SS to FF, 5% OCV | setup met; hold misses by 51 ps in the shift mode on `scan_en` (sign-off) | top-route-3 |
-| Flat timing across the hierarchy | register to register, every mode | setup +9.0 ps at SS, hold +5.7 ps at FF | own script, top-route-3 |
-| Insertion delay | at most 595 ps | 530.5 ps at SS, 376.5 ps at FF (flat) | own script, top-route-3 |
-| Skew | at most 100 ps across the hierarchy | 83.7 ps at SS, 60.2 ps at FF (flat) | own script, top-route-3 |
-| Tile outline | 2:1, 52% | 118.8 x 59.4 um, 51.7% placed | tile-route-3 |
-| Cells | tile about 25,000, top about 14,000, 214,000 in all | tile 23,248 synthesized (25,443 placed), top 3,736 (6,645 placed), 210,189 placed in all | tile-route-3, top-route-3 |
-| SLVT | at most 35% of instances | 1.9% of 210,189 (the clock trees) | own script, top-route-3 |
-| Idle power | at most 15% of full load | 5.8% (9.4 of 160.7 mW at TT) | own script, top-route-3 |
-| Quarter-load power | at most 40% of full load | 29.8% (47.9 mW) | own script, top-route-3 |
-| IR drop | 3% at 1.25 times full load: 1.8% top and 0.6% tile at full load | tile 0.653% VDD, 0.620% VSS; top 3.98% VDD, 4.12% VSS at full load (sign-off) | tile-route-3, top-route-3 |
-| Clock pin slew | 60 ps at TT | tile 93.4 ps on 11 of 3,905 pins; top met | tile-route-3, top-route-3 |
-| Scan | 16 chains through the tiles | all 16 shift (2,015 to 2,023 flops each) | own script, top-route-3 |
+| Core clock, tile | 0.833 ns, every mode, SS to FF, 5% OCV | setup +0.5 ps, hold +7.5 ps (sign-off) | tile-route-4 |
+| Core clock, top | 0.833 ns, every mode, SS to FF, 5% OCV | setup +72.3 ps, hold +3.9 ps, `shift` hold among them (sign-off, estimate) | top-route-6 |
+| Flat timing across the hierarchy | register to register, every mode | setup +0.5 ps at SS, hold +4.2 ps at FF | own script, signoff-clean-1 |
+| Insertion delay | at most 595 ps | 515.0 ps at SS, 362.0 ps at FF (flat) | own script, signoff-clean-1 |
+| Skew | at most 100 ps across the hierarchy | 81.0 ps at SS, 62.8 ps at FF (flat) | own script, signoff-clean-1 |
+| Tile outline | 2:1, 52%, at most 7,100 um2 | 118.8 x 59.4 um (7,057 um2), 51.7% placed | tile-route-4 |
+| Block outline | at most 73,000 um2 | 552.96 x 130.95 um (72,410 um2) | top-route-6 |
+| Cells | tile about 25,000, top about 14,000, 214,000 in all | tile 23,248 synthesized (25,853 placed), top 3,736 (6,750 placed), 213,574 placed in all | tile-route-4, top-route-6 |
+| SLVT | at most 35% of instances | 2.0% of 213,574 (the clock trees) | own script, signoff-clean-1 |
+| Idle power | at most 15% of full load | 5.7% (9.6 of 167.2 mW at TT, estimate) | own script, signoff-clean-1 |
+| Quarter-load power | at most 40% of full load | 30.6% (51.2 mW, estimate) | own script, signoff-clean-1 |
+| IR drop, tile | 0.6% at full load | 0.544% VDD, 0.499% VSS (sign-off) | tile-route-4 |
+| IR drop, top | 1.8% at full load | 1.777% VDD, 1.615% VSS (sign-off, estimate) | top-route-6 |
+| IR drop, bump to cell | 3% at 1.25 times full load | top cells 1.76% (VDD) and 1.55% (VSS), tile cells 0.98% and 1.00% at 1.25 times | own script, signoff-clean-1 |
+| Clock pin slew | 60 ps at TT | tile 44.9 ps, top 47.0 ps (sign-off) | tile-route-4, top-route-6 |
+| Data slew | 320 ps | tile 307.7 ps at SS, top 210.7 ps (sign-off) | tile-route-4, top-route-6 |
+| Scan | 16 chains through the tiles | all 16 shift (2,016 to 2,023 flops each) and capture (32,274 flops) | own script, signoff-clean-1 |
+| Memory BIST | both SRAMs pass March C-, a planted fault fails its SRAM only | both pass; each fault fails its own SRAM only | own script, signoff-clean-1 |
 
-
-Figures marked as estimates rest on the staging SRAM's typical-only view or on the
-tile's timing view. Records of the runs are in [runs/runs.rst](runs/runs.rst), and the
-sign-off figures of the last runs in [runs/signoff.csv](runs/signoff.csv).
+Figures marked as estimates rest on the staging SRAM's typical-only view (derated by 10%
+for timing) or on its assumed 2 mW while enabled, and every figure of the top rests on the
+tile's abstract and timing views. Sign-off and own-script figures were read on the clean
+run's files, which equal those of tile-route-4 and top-route-6. Records of the
+runs are in [runs/runs.rst](runs/runs.rst), and the sign-off figures of the recorded runs in
+[runs/signoff.csv](runs/signoff.csv).
 
 ## Layout of the repository
 
@@ -52,97 +65,113 @@ sign-off figures of the last runs in [runs/signoff.csv](runs/signoff.csv).
 | `tests/cases/` | test inputs that the project writes |
 | `model/` | Murphi models of the program update (`make model`, outside CI) |
 | `constraints/` | SDC of both levels, every mode |
-| `flow/` | synthesis settings and the OpenROAD stages of each level |
+| `flow/` | synthesis settings and the OpenROAD stages of each level, and the view and manifest scripts |
 | `signoff/` | sign-off configurations, locked limits, open items and the own scripts |
-| `doc/` | the plan, the interface specification and the review table |
+| `views/` | generated abstracts and timing views of both levels, and the manifest of every hand-off view |
+| `doc/` | the plan, the interface specification, the integration notes, the review table and the release notes |
 | `runs/` | the runs table, run records, sign-off figures and layout pictures |
 
 ## Building and testing
 
 The project needs the installed chip tools: OpenROAD and OpenROAD-flow-scripts (with the
-ASAP7 platform), Yosys with read_slang, Verilator, Icarus Verilog, KLayout, ImageMagick
-(for the layout pictures) and the sign-off command `signoff`, which is the project's
-sign-off. Only `SIGNOFF PASS` counts as signed off.
+ASAP7 platform), Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Python 3,
+ImageMagick (for the layout pictures) and the sign-off command `signoff`, which is the
+project's sign-off. Only `SIGNOFF PASS` counts as signed off.
 
 | Command | Does |
 |---|---|
-| `make` | both levels to their hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlists and parasitics under `build/` |
+| `make` | both levels to their hand-off views: GDS, netlists, parasitics at SS, TT and FF, and the abstract and timing views of both levels under `build/` |
 | `make tile-place`, `make top-place` | each level through detailed placement, one database a stage |
-| `make tile-views`, `make top-gds` | each level through clock tree, routing, ECO and final files |
-| `make signoff` | both levels from the netlist to GDS, the sign-off command on both, and the own scripts; it takes about three hours |
+| `make tile-views`, `make top-gds`, `make top-abstract` | each level through clock tree, routing, ECO, final files, GDS and views |
+| `make views` | copies the built abstracts and timing views into `views/` |
+| `make manifest`, `make manifest-check` | records the sha256 of every hand-off view in `views/manifest.csv`, and checks the built views against it |
+| `make signoff` | both levels from the netlist to GDS, the sign-off command on both, the own scripts and the manifest check; about two and a half hours on 15 cores. `SIGNOFF_FLAGS=--release` or `--record` is passed to the sign-off command |
 | `make own-checks` | the project's own scripts in `signoff/scripts/` on the final netlists |
 | `make function` | the testbench of both levels through the sign-off tool |
 | `make model` | the protocol models (installs rumur if needed) |
 | `make ci` | what CI runs |
 
 Every stage runs again only when the content of its inputs, script or settings changes
-(`flow/stage.sh`). The constraints handed off with the views are the committed files in
-`constraints/`, which select the mode (`func`, `shift`, `mbist`) from `SIGNOFF_MODE`.
+(`flow/stage.sh`), and its results repeat exactly at the pinned thread counts (4 for
+placement, 8 for the tree and routing). The constraints handed off with the views are the
+committed files in `constraints/`, which select the mode (`func`, `shift`, `mbist`) from
+`SIGNOFF_MODE`.
 
 The test command is `bash .ci/run`, which calls `make ci`: the sign-off tool's lock,
 design, bench, coverage (90% of lines and branches) and mutant checks for both levels, the
 tile flow through placement with its early constraint check and floorplan and placement
-checks, and the early check of the synthesized top. It passed (9 steps) in about 12
-minutes on commit d856f0d.
+checks, and the early check of the synthesized top. It passed (9 steps, 693 s) on commit decb2ee, and the commits after it
+change documents, records and pictures only.
 
 ## Own scripts
 
-These cover what the sign-off command does not measure (`make own-checks`; each prints
-PASS or FAIL and fails on a missing input).
+These cover what the sign-off command does not measure (`make own-checks`). Each prints
+PASS or FAIL, fails on a missing input, and was seen to fail once on a bad input (runs
+records own-check-probes and own-check-probes-2).
 
-| Script | Checks | Result on top-route-3 and tile-route-3 |
+| Script | Checks | Result on signoff-clean-1 |
 |---|---|---|
-| `flat-timing` | setup and hold of both netlists with each tile's SPEF, every mode at SS and FF | PASS in all three modes: register to register setup +9.0 ps at SS, hold +5.7 ps at FF |
-| `clock-tree` | insertion delay (595 ps) and skew (100 ps) over every core-clock flop of both levels | PASS, 530.5 ps and 83.7 ps at SS |
-| `vt-mix` | SLVT share of instances (35%) | PASS, 1.9% |
+| `flat-timing` | setup and hold of both netlists with each tile's SPEF, every mode at SS and FF | PASS in all three modes: register to register setup +0.5 ps at SS, hold +4.2 ps at FF |
+| `clock-tree` | insertion delay (595 ps) and skew (100 ps) over every core-clock flop of both levels | PASS, 515.0 ps and 81.0 ps at SS |
+| `vt-mix` | SLVT share of instances (35%) | PASS, 2.0% |
 | `scan-enable` | the structure behind the functional modes' false path from the lockup latches | PASS, 139 latches reach 139 SI pins, each SE from `scan_en` through buffers |
-| `power` | idle and quarter load against full load at TT, bench activity, 2 mW per active SRAM | PASS, idle 5.8% and quarter load 29.8% of 160.7 mW |
-| `ir-map` | static drop of each level at 1.25 times full load, top fed at the bumps, with a map of each | FAIL: tile 0.98% (VDD) and 0.94% (VSS) against 0.75%, top 3.96% and 3.81% against 2.25%; maps in runs/ |
-| `scan-shift` | a shift through all 16 chains of the final netlists | PASS |
-| `four-state` | no control output unknown after reset, Icarus | PASS, 0 of 300 idle cycles |
+| `power` | full load, quarter load and idle at TT from bench activity, 2 mW per enabled SRAM, by tile, top and clock network | PASS, idle 5.7% and quarter load 30.6% of 167.2 mW |
+| `ir-map` | static drop of each level at 1.25 times full load, the top fed at its bumps and the tile at the top's M7 straps, and the sum from bump to cell against 3%, with a map of each level | PASS, tile 0.70% and 0.66% against 0.75%, top 1.76% and 1.55% against 2.25%; bump to cell 1.76% and 1.55% (top cells), 0.98% and 1.00% (tile cells) against 3% |
+| `scan-shift` | a shift through all 16 chains of the final netlists | PASS, all 16 chains (2,016 to 2,023 flops each) |
+| `scan-capture` | a random load through all 16 chains, one capture, and an unload equal to the captured state of every flop | PASS, 32,274 flops loaded, 15,986 changed by the capture, all unloaded as captured |
+| `four-state` | no control output unknown after reset, Icarus | PASS, 0 of 300 idle cycles with an unknown control output, limit 0 |
+| `bist-netlist` | IDCODE and BYPASS through the TAP, March C- on both SRAMs, and a stuck-at and a coupling fault planted in each SRAM's model | PASS, IDCODE 0x15A70001 and BYPASS; March C- passes on both SRAMs, and each planted fault fails its own SRAM only (5 runs) |
+| `manifest-check` | every hand-off view rebuilt equals its row in `views/manifest.csv` | PASS, 25 views |
 
-Port paths in the flat run are reported, not judged: their delays count from the register
-nearest the mean clock arrival, which a flat read takes over the tiles' registers as well.
-Sign-off judges them on the hierarchical view, as the interface specification sets them.
-Each script was seen to fail once on a bad input (runs record own-check-probes).
+The netlist simulations (scan shift, scan capture, memory BIST, four-state) run without
+delays. The cell models come from the kit's Liberty and hold no timing, so the routed
+delays (SDF) cannot be annotated in Icarus or Verilator. Port paths in the flat timing run
+are reported, not judged: their delays count from the register nearest the mean clock
+arrival, which a flat read takes over the tiles' registers as well. Sign-off judges them
+on the hierarchical view, as the interface specification sets them.
 
+## Open items and known weaknesses
 
-## Open items
+- The top's VDD drop is 1.777% against 1.8% at sign-off (runs record top-route-5 and
+  top-route-6). The M8 and M9 straps are already as wide as the deck allows, so a larger
+  load or a narrower margin would need more bumps or a denser M7.
+- The tile's setup slack is +0.5 ps at SS. It holds while the flow repeats exactly, which
+  it does at the pinned thread counts (the clean run reproduced every hand-off view).
+- The clean run (signoff-clean-1) was fast-forwarded from f74eea2 to decb2ee while it ran,
+  as its record states, and the lock check had nothing to compare in that clone, because
+  the originals of the locked limits lie beside the working tree only. It passed in the
+  working tree's runs on the same files.
 
-Each miss below has a row in `signoff/pending` with its figure.
-
-- Tile IR drop: 0.653% (VDD) and 0.620% (VSS) against 0.6% at the input buffers on the west
-  edge. Moving the M5 straps from 0.3 to 2.7 um in cured the east edge (0.640% in
-  tile-route-2) and moved the drop west; straps at a narrower pitch near both edges are the
-  next step.
-- Tile clock slew: 11 of 3,905 clock pins reach 93.4 ps against 60 ps at TT. Smaller leaf
-  clusters and a buffer on long clock nets cut the count from 61.
-- Tile slew: 15 pins reach up to 345.7 ps against 320 ps. The ECO stage on the routed tile
-  can only swap thresholds: each time it added buffers the detailed router stopped with
-  DRT-1231 on an untouched scan flop's SI pin (three attempts, runs record tile-route-3).
-  The top's ECO met the same stop after adding hold buffers and now runs its setup session
-  alone.
-- Top hold in the shift mode: `scan_en` reaches the AXI registers' SE pins 51 ps (SS) to 44
-  ps (FF) too early, 87 endpoints at FF. The flow leaves `scan_en` without a hold check so
-  that its tree is buffered for the scan clock only, and the ECO that would repair it
-  cannot add cells (above).
-- Top IR drop: 3.98% (VDD) and 4.12% (VSS) against 1.8%, at spine cells beside the SRAMs and
-  tile 0, where the top's grid has no strap close to the short rows between the macros'
-  halos.
-- Top `levels`: the tile's own run is not a pass, so the top cannot be signed off.
-- The own IR script agrees that both levels miss (maps: runs/stage_tile_ir.png and
-  runs/action_pipeline_ir.png). Its figures lie above sign-off's at the tile, since it feeds
-  the tile at its straps every 10.8 um rather than over whole M6 pins.
-- Surviving mutants that no port can show, by reasoning rather than proof: reset of source
-  bits that are undefined after reset (top draw 11), the stamping register's data clock gate
-  held open (power only, top draw 26), and the reset of an S1 drain bit that the next edge
-  overwrites (tile draw 93). The tile's own bench is an extra bench, which does not count at
-  a release.
+- Surviving mutants, by reasoning rather than proof. Top draw 11 resets source bits that
+  are undefined after reset, and top draw 26 holds the stamping register's data clock gate
+  open (power only). Tile draw 91 inverts `hdr_out_drain_valid`: the mutant is in all
+  eight tiles, so the inversions cancel before the drain tracker, and what is left is a
+  run of false markers in the 22 cycles after tile 7 leaves reset, when no tenant can be
+  draining, because the first epoch flip after a core reset comes at least 60 cycles later
+  (67 in `test=core_reset`). Tile draw 93 lets the first edge of a tile reset copy the S0
+  drain bit into S1, and that edge also clears S0 while S2 is held clear, so the next edge
+  overwrites the copy before anything samples it, because the reset stretcher keeps the
+  core reset high for at least 65 cycles. The tile's own bench is an extra bench and does
+  not count at a release; the main bench alone reaches the mutant and coverage bars of
+  both levels.
+- The routed ECO stages change thresholds only. The detailed router stops with DRT-1231
+  on nets whose wires it cut on a gcell line over one of their own pins, with or without
+  an edit (runs record tile-eco-probe). `unroute_split_pins` (`flow/tile/eco_probe.tcl`)
+  let one buffer route clean on a copy of the tile, in as long as a full route, but no ECO
+  stage of the flow uses it yet.
+- The flow mode's hold check of `scan_en` into the AXI registers, which sit on the divided
+  clock there, reads up to -4.6 ps at SS in the top's final report. No sign-off mode has
+  that path: `func` and `mbist` hold `scan_en` at 0, and `shift` clocks the AXI registers
+  from `clk`, where it is met.
 - The `flow` mode of both levels' constraints relaxes `test_mode` and `scan_en` (a
-  multicycle of 12 core periods) for the flow's repair only. No sign-off mode uses it: the
-  shift mode times every path from both ports in one 10 ns scan period.
-- The top's register trees are aimed 30 ps ahead of the tiles' registers, a lead measured
-  on one run (top-route-2); it holds only while the tree and the routing stay alike.
-- Locked planned sizes: the sign-off limits plan 50,000 cells a tile and 28,000 for the top,
-  twice the requirements' 25,000 and 14,000. Nothing fails on them, so no row is pending.
-
+  multicycle of 12 core periods, hold at the launch edge) for the flow's repair only. No
+  sign-off mode uses it: the shift mode times every path from both ports in one 10 ns scan
+  period.
+- The top's register trees are aimed 30 ps ahead of the tiles' registers. The final stage
+  fails when the hops into tile 0 and out of tile 7 keep less than 10 ps.
+- The capture and BIST benches repeat the shift bench's port list of the block, and the
+  capture bench's chain reader repeats the one of `scan_chains.tcl`. The `duplicates`
+  tool found them, and they were left as they are.
+- Locked planned sizes: the sign-off limits plan 50,000 cells a tile and 28,000 for the
+  top, twice the requirements' 25,000 and 14,000. Nothing fails on them, so no row is
+  pending.
