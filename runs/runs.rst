@@ -1159,7 +1159,8 @@ tile-route-5
 ------------
 
 Release 1.1's tile (crossbar source flags, one-hot image select, BUFx8 leaves, hold delay
-cells) was routed three times.
+cells) was routed three times (5a to 5c), and the routed database of 5b was then mended by
+three versions of the ECO stage (5d to 5f), each run on the same ``12_final.odb``.
 
 .. list-table::
    :header-rows: 1
@@ -1180,12 +1181,43 @@ cells) was routed three times.
      - 5b with the ECO's stronger buffers and a reroute of 13 nets
      - 2 pins, 328.2 and 321.0 ps
      - +3.2 / +8.6 ps (sign-off)
+   * - 5d
+     - ECO on 5b: every net over 300 ps mended; a repeater half way to the loads where the
+       farthest load is over 40 um away, else a stronger driver
+     - 12 pins, up to 358.6 ps, all on one crossbar input net of 24 loads whose repeater
+       (BUFx4f) drove 49.5 fF of wire
+     - -1.2 ps / hold not read
+   * - 5e
+     - 5d with repeaters on nets of one or two loads only (3 repeaters, 3 stronger
+       drivers, 29 nets routed again)
+     - none
+     - -12.6 / +8.6 ps
+   * - 5f
+     - 5e with a second threshold swap on the setup paths after the reroute (28 cells)
+     - none
+     - +3.5 / +8.6 ps (sign-off)
 
 The placement estimate put the offending nets at 120 to 137 ps; routed, they carried
-about twice their half-perimeter in wire. Cutting every net at 80 um at global routing
-(641 buffers in 526 nets) left -4.6 ps before routing but raised the tile's estimated
-power by 3.9%, and was stopped for time. Sign-off of 5c: SIGNOFF FAIL on ``electrical``
-(the two pins), ``rebuilt`` and ``record`` (release 1.0's views and figures are still
-committed); 26 checks passed, power 16.86 mW (20.09 in 1.0), IR drop 0.416%. The top ran
-to GDS on this tile and was not signed off. The own power script on route 5a with a trial
-top gave 149.05 mW at full load (idle 5.9%, quarter 27.8%).
+about twice their half-perimeter in wire. The two pins left in 5c sat on point-to-point
+nets of about 110 um (30.7 and 32.7 fF of wire) from the west edge's buffers to the east
+half, where a driver twice as strong gained little: the wire's own resistance set the
+slew. Cutting every net at 80 um at global routing (641 buffers in 526 nets) left -4.6 ps
+before routing but raised the tile's estimated power by 3.9%, and was stopped for time.
+In 5e the worst path (``s1_data[339]`` to ``container[8].alu.operand_a[3]``) lost about
+15 ps to a net that was routed again beside a moved cell and came out longer (the NOR2x1
+ahead of four crossbar input buffers, 7.7 fF of wire before and 13.1 fF after); the late
+swap in 5f takes it back without a wire change, and the fillers are placed again.
+
+Sign-off of 5c: SIGNOFF FAIL on ``electrical`` (the two pins), ``rebuilt`` and ``record``
+(release 1.0's views and figures were still committed); 26 checks passed, power 16.86 mW
+(20.09 in 1.0), IR drop 0.416%. The own power script on route 5a with a trial top gave
+149.05 mW at full load (idle 5.9%, quarter 27.8%).
+
+Sign-off of 5f: a run with ``--record`` wrote the figures to ``runs/signoff.csv`` and
+failed only on the tile's three pending rows, under which nothing failed any more; with
+those rows removed, the next run gave **SIGNOFF PASS** (29 checks). Power 16.86 mW on the workload (20.09 in
+1.0, -16.1%), setup +3.5 ps at SS, hold +8.6 ps at FF, IR drop 0.378% VDD and 0.416% VSS
+(0.544% and 0.499% in 1.0), worst data slew 297.4 ps at SS, clock pin slew 42.6 ps at TT,
+mean clock arrival 246.3 ps at SS (254.7 in 1.0), 259,460 um of wire. The abstract keeps
+1.0's outline and pins; only the obstruction's rectangle follows the new rows (0.091 to
+59.309 um for 0.085 to 59.123).

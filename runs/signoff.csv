@@ -30,15 +30,15 @@ stage_tile,bench_latency_cycles,34
 stage_tile,bench_packets_per_cycle,1
 stage_tile,bench_quarter_load_end_ns,2161.7
 stage_tile,bench_quarter_load_start_ns,1027.5
-stage_tile,cell_area_um2,3834.35
+stage_tile,cell_area_um2,3797.84
 stage_tile,core_area_um2,6865.43
 stage_tile,die_area_um2,7056.72
 stage_tile,excepted_endpoints,16
 stage_tile,exceptions,4
-stage_tile,hold_slack_ns,0.007533
+stage_tile,hold_slack_ns,0.008588
 stage_tile,period_ns,0.833
-stage_tile,power_mw,20.0909
-stage_tile,setup_slack_ns,0.000537
-stage_tile,synth_cells,23248
-stage_tile,timed_endpoints,20485
-stage_tile,wire_length_um,243049
+stage_tile,power_mw,16.861
+stage_tile,setup_slack_ns,0.003536
+stage_tile,synth_cells,22840
+stage_tile,timed_endpoints,20645
+stage_tile,wire_length_um,259461

@@ -109,7 +109,9 @@ tile-final: tile-detail-route
 	$(TILE_STAGE) -o $(TILE_BUILD)/12_final.gds $(TILE_BUILD)/12_stream flow/tile/stream.sh \
 		$(TILE_BUILD)/12_final.def -- flow/tile/stream.sh $(TILE_BUILD)/12_final.def $(TILE_BUILD)/12_final.gds
 
-# timing repair on the routed tile, which runs even when nothing is left to repair
+# timing repair on the routed tile, which runs even when nothing is left to repair. the
+# second session swaps thresholds on the extracted parasitics and writes the DEF and the
+# netlist from the database with its wires' patches, which extraction drops.
 # the ECO and the views load SLVT as well, for the clock tree's cells
 TILE_ECO_VT := RVT LVT SLVT
 # setup slack in ps that the threshold swap leaves on every path it can reach
@@ -120,7 +122,10 @@ tile-eco: tile-final
 	$(TILE_ROUTE_STAGE) -o $(TILE_BUILD)/13_eco.odb -o $(TILE_BUILD)/13_eco.def -o $(TILE_BUILD)/13_eco.v \
 		-o $(TILE_BUILD)/13_eco_ss.spef -o $(TILE_BUILD)/13_eco_tt.spef -o $(TILE_BUILD)/13_eco_ff.spef \
 		$(TILE_BUILD)/13_eco flow/tile/13_eco.tcl $(TILE_SHARED) flow/tile/reports.tcl \
-		$(TILE_BUILD)/12_final.odb $(TILE_BUILD)/12_final_ss.spef $(TILE_BUILD)/12_final_ff.spef
+		flow/tile/eco_swap.tcl flow/tile/eco_probe.tcl flow/tile/13_eco_setup.tcl \
+		$(TILE_BUILD)/12_final.odb $(TILE_BUILD)/12_final_ss.spef $(TILE_BUILD)/12_final_ff.spef \
+		-- sh -c 'openroad -no_init -no_splash -exit -threads $$NUM_CORES flow/tile/13_eco.tcl && \
+		openroad -no_init -no_splash -exit -threads $$NUM_CORES flow/tile/13_eco_setup.tcl'
 	$(TILE_STAGE) -o $(TILE_BUILD)/stage_tile.gds $(TILE_BUILD)/13_stream flow/tile/stream.sh \
 		$(TILE_BUILD)/13_eco.def -- flow/tile/stream.sh $(TILE_BUILD)/13_eco.def $(TILE_BUILD)/stage_tile.gds
 

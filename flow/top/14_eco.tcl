@@ -47,7 +47,7 @@ set before [cell_record]
 global_route -start_incremental
 if {$corner eq "ss"} {
   repair_design
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_buffer_removal \
+  repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_buffer_removal \
     -skip_gate_cloning
 } else {
   repair_timing -hold -hold_margin 5 -max_buffer_percent 100
