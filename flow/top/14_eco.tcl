@@ -76,8 +76,22 @@ detailed_placement
 dict for {name status} $statuses {
   [$block findInst $name] setPlacementStatus $status
 }
-set nets {}
+# a cell that took its threshold twin, on the same nets, keeps its layout, so its nets
+# keep their wires
+proc threshold_twin {old new} {
+  return [expr {[regsub {_ASAP7_75t_(R|L|SL)$} $old {} old_base] &&
+    [regsub {_ASAP7_75t_(R|L|SL)$} $new {} new_base] && $old_base eq $new_base}]
+}
+set moved {}
 foreach name $changed {
+  if {![dict exists $before $name] || ![threshold_twin [lindex [dict get $before $name] 0] \
+      [lindex [dict get $after $name] 0]] ||
+      [lrange [dict get $before $name] 1 end] ne [lrange [dict get $after $name] 1 end]} {
+    lappend moved $name
+  }
+}
+set nets {}
+foreach name $moved {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
@@ -91,10 +105,29 @@ foreach net $nets {
   }
 }
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
-if {[llength $changed]} {
+proc unrouted_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && $pins > 1 &&
+        [$net getWire] eq "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+# the router runs only where a wire is missing. it first takes out the wires that it cut
+# over their own pins, which stopped it with DRT-1231 on untouched registers, here and in
+# the tile (runs record tile-eco-probe)
+if {[llength [unrouted_nets]]} {
+  source flow/tile/eco_probe.tcl
+  unroute_split_pins
   detailed_route \
     -output_drc $report_dir/violations.rpt \
     -verbose 1
+}
+if {[llength [set unrouted [unrouted_nets]]]} {
+  error "[llength $unrouted] nets unrouted after the ECO: [lrange $unrouted 0 9]"
 }
 
 filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \

@@ -174,7 +174,8 @@ export TOP_ECO_SETUP_MARGIN := 80
 
 top-eco: top-fill
 	STAGE_VARS=TOP_ECO_SETUP_MARGIN $(TOP_STAGE) -o $(TOP_BUILD)/14_eco.odb $(TOP_BUILD)/14_eco \
-		flow/top/14_eco.tcl $(TOP_SHARED) flow/top/clock_report.tcl $(TOP_BUILD)/13_fill.odb \
+		flow/top/14_eco.tcl $(TOP_SHARED) flow/top/clock_report.tcl flow/tile/eco_probe.tcl \
+		$(TOP_BUILD)/13_fill.odb \
 		$(TOP_BUILD)/13_fill.spef -- sh -c '\
 		TOP_CORNER=ss ECO_INPUT=$(TOP_BUILD)/13_fill.odb ECO_OUTPUT=$(TOP_BUILD)/14_eco.odb \
 			$(TOP_OPENROAD) flow/top/14_eco.tcl'
