@@ -10,10 +10,11 @@ each of its 16 packet pipelines. What is seen at the ports and registers is spec
 interface specification (Action pipeline interface). Every figure here names the run that
 made it (Runs).
 
-Both levels pass the sign-off command, the tile in tile-route-4 and the block, on the
-tile's views, in top-route-6, and ``make signoff`` on a clean checkout repeated both
-layouts file for file and both passes (signoff-clean-1). The remaining limits are listed
-under `Known limits`_.
+These notes are at release 1.1. Both levels pass the sign-off command, the tile in
+tile-route-5 and the block, on the tile's views, in top-route-7; release 1.1 has not yet
+been rebuilt from a clean checkout (release 1.0 was, in signoff-clean-1). The outline,
+pins and bump map are those of release 1.0. Sections that give release 1.0's figures say
+so. The remaining limits are listed under `Known limits`_.
 
 Hand-off views
 --------------
@@ -286,7 +287,12 @@ they must be balanced against the arrival in the table above.
      - 168.4
 
 The view figures are rising edges from the views of top-route-6 and tile-route-4, and the
-tile's mean comes from the sign-off run of tile-route-4.
+tile's mean comes from the sign-off run of tile-route-4. Both tables of this section are
+release 1.0's; the view sessions of release 1.1 were not read for them. The sign-off run
+of release 1.1 (top-route-7) put the mean arrival of ``clk`` at 486.9 ps (SS), 391.9 ps
+(TT) and 341.7 ps (FF), against 460.2, 367.7 and 319.1 ps in release 1.0, and the tile's
+mean at 246.3 ps at SS (tile-route-5). A chip tree balanced to 1.0's arrival must be
+balanced again for 1.1.
 
 Port budgets
 ------------
@@ -502,17 +508,19 @@ of the two levels add.
      - Run
    * - Tile
      - 0.6%
-     - 0.544% (3.81 mV)
-     - 0.499% (3.50 mV)
-     - sign-off, tile-route-4
+     - 0.378% (2.65 mV)
+     - 0.416% (2.91 mV)
+     - sign-off, tile-route-5
    * - Block
      - 1.8%
-     - 1.777% (12.4 mV)
-     - 1.615% (11.3 mV)
-     - sign-off, top-route-6
+     - 1.491% (10.4 mV)
+     - 1.665% (11.7 mV)
+     - sign-off, top-route-7
 
-In the sign-off runs the block's worst drop lies at the tiles' supply pins (tile 4 for VDD,
-tile 6 for VSS), and the tile's within 12 um of its west edge. The project's own map at
+Release 1.0 read 0.544% and 0.499% in the tile and 1.777% and 1.615% in the block. In the
+sign-off runs of 1.1 the block's worst VDD drop lies at tile 4's supply pins and its worst
+VSS drop at a BIST register of the spine (``u_memory_bist.read_data[6]``), and the tile's
+at the S1 clock tree's buffers near its middle. The project's own map at
 1.25 times full load, with the tile fed where the block's M7 straps cross its pins, puts
 the tile at 0.70% (VDD) and 0.66% (VSS) against 0.75% and the block at 1.76% and 1.55% against 2.25%. Summed
 from the bump to a cell, the worst supply path runs to 1.76% against 3% (own script,
@@ -579,11 +587,11 @@ Known limits
   Their cell models are made from the kit's Liberty, which carries no timing, so an SDF
   file from the routed parasitics has nothing to annotate. Timing rests on static analysis
   alone.
-* The ECO stages on the routed databases of both levels change thresholds only. When they
-  added buffers, the detailed router stopped with DRT-1231 on a pin that no change had
-  touched, where the router had cut a net's wire over one of its own pins (Runs,
-  tile-eco-probe). Removing the wires of those nets first let a probe route finish, but
-  that route was neither extracted nor timed.
+* The tile's ECO on the routed database adds repeaters and stronger buffers for slew and
+  swaps thresholds; the top's swaps thresholds and sizes cells. Before each reroute both
+  take out the wires that the router cut over one of their own pins, which otherwise
+  stopped the router with DRT-1231 on untouched pins (Runs, tile-eco-probe, tile-route-5
+  and top-route-7).
 * The hand-off constraints source the sign-off command's ``sdc.tcl`` for the mean clock
   arrival. A chip-level timer without it must set the port delays against the arrivals
   tabled above.

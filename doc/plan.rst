@@ -370,6 +370,16 @@ with parasitics estimated from placement at the tile's clock-tree and global-rou
 stages, against release 1.0 at the same stage. The runs table gives the figures (runs
 record tile-power-trials).
 
+The combination was routed. Without the 1.0 tile's dummy loads and its larger repair at
+placement, a few long nets of the routed tile broke the 320 ps slew limit, which the
+tile's ECO now mends on the routed database: every net over 300 ps at SS gets a repeater
+half way to its loads (nets of one or two loads over 40 um) or a stronger driver, the
+changed and moved cells' nets are routed again, and a second threshold swap on the
+extracted parasitics takes back the setup that a longer rerouted net cost (runs record
+tile-route-5). The top's ECO repairs setup to an 80 ps margin, so that the block keeps
+release 1.0's setup slack behind the header inputs' hold buffers (runs record
+top-route-7).
+
 Budgets
 -------
 

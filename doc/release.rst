@@ -1,10 +1,99 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is a drop-in replacement of release 1.0 with lower full-load power. The
+function and the locked testbench are those of 1.0; the tile's outline (118.8 x 59.4 um)
+and pin positions, and the block's outline, pins and bump map are unchanged. The tile's
+abstract differs from 1.0's only in its obstruction's rectangle, which follows the rows;
+the block's abstract is unchanged. Both levels pass the sign-off command on the build
+inputs of commit ac21c6f (the working tree's build, not a clean checkout).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off verdict
+     - Checks
+   * - ``stage_tile``
+     - SIGNOFF PASS
+     - 29 passed, the lock among them (tile-route-5). Not applicable: frozen, macros,
+       antenna, levels, faults
+   * - ``action_pipeline``
+     - SIGNOFF PASS
+     - 30 passed, the lock and ``levels`` on the tile's pass among them (top-route-7). Not
+       applicable: frozen, antenna, faults, and ``record`` in this run, which wrote the
+       figures with ``--record``
+
+Changes against 1.0, each with its reason in the plan (section Power recovery):
+
+- RTL of the tile (commit 04c67d2): crossbar source flags hold an unread container's
+  crossbar input wires at zero; the image select decodes tenant and epoch one-hot at S0.
+- Tile clock: BUFx8 leaves, no dummy loads, LVT leaves after the ECO.
+- Tile hold repair with the kit's HB delay cells; the top keeps buffers, since delay cells
+  there took 36 ps of the header inputs' setup slack.
+- Top clock trees without dummy loads.
+- Tile ECO: a 300 ps slew target at SS, repeaters half way along long nets of one or two
+  loads, stronger drivers elsewhere, reroute of the changed and moved cells' nets with
+  ``unroute_split_pins``, and a threshold swap on the setup paths after the reroute.
+- Top ECO: setup repaired to an 80 ps margin, threshold swaps kept on their wires, the
+  router run only where a wire is missing; the BIST enable's driver is kept through
+  placement, so that the mbist mode's case analysis finds ``bist_active``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+     - Change
+   * - Tile sign-off power (workload)
+     - 20.09 mW
+     - 16.86 mW
+     - -16.1%
+   * - Block sign-off power (workload)
+     - 178.3 mW
+     - 152.15 mW
+     - -14.7%
+   * - Block full load (own power script, TT)
+     - 167.2 mW
+     - not read at this commit
+     - 
+   * - Tile setup at SS, hold at FF
+     - +0.5 ps, +7.5 ps
+     - +3.5 ps, +8.6 ps
+     - +3.0 ps, +1.1 ps
+   * - Block setup at SS, hold at FF
+     - +72.3 ps, +3.9 ps
+     - +90.9 ps, +3.6 ps
+     - +18.6 ps, -0.3 ps
+   * - Tile IR drop, VDD and VSS
+     - 0.544%, 0.499%
+     - 0.378%, 0.416%
+     - -0.166, -0.083 points
+   * - Block IR drop, VDD and VSS
+     - 1.777%, 1.615%
+     - 1.491%, 1.665%
+     - -0.286, +0.050 points
+   * - Tile clock pin slew at TT
+     - 44.9 ps
+     - 42.6 ps
+     - -2.3 ps
+   * - Tile mean clock arrival at SS
+     - 254.7 ps
+     - 246.3 ps
+     - -8.4 ps
+
+Open in 1.1: the block's hold slack at FF is 0.3 ps below 1.0's; the clean run of one
+commit from start to end has not been made, so the figures above rest on the working
+tree's runs. The README lists both.
+
 Release 1.0
 -----------
 
-Release 1.0 of the action pipeline is the commit that carries these notes. It holds the
+Release 1.0 of the action pipeline is commit 5b6291e. It holds the
 frozen RTL (commit fb46cba), the flow and constraints that build both levels from it, the
 committed abstract and timing views of both levels under ``views/``, and the manifest of
 every hand-off view (``views/manifest.csv``). Its build inputs are those of commit
@@ -69,10 +158,10 @@ Hand-off
 - The testbench judges ``update_irq`` from the fifth AXI cycle of an AXI reset, as the
   interface specification now states.
 
-Open items
-----------
+Open items of release 1.0
+-------------------------
 
-``signoff/pending`` is empty. The limits that the chip team must know are listed in the
+``signoff/pending`` was empty. The limits that the chip team must know are listed in the
 integration notes (Known limits), and the project's own weaknesses in the README: the
 netlist simulations run without delays, the routed ECO stages change thresholds only, four
 mutants survive by reasoning, and the top's VDD drop of 1.777% leaves 0.02 points to the

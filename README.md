@@ -10,39 +10,52 @@ image loader with two 256 x 32 staging SRAMs, the drain tracker, memory BIST and
 
 ![routed top](runs/action_pipeline_routed.png)
 
-## Release 1.1 in preparation (not signed off)
+## Release 1.1
 
-Release 1.1 cuts full-load power for a drop-in replacement of 1.0 (plan, section Power
-recovery). Release 1.0 (commit 5b6291e) stays the signed-off release and builds from its
-commit. The 1.1 build inputs at this commit give, on the tile (runs record tile-route-5):
+Release 1.1 cuts the block's full-load power as a drop-in replacement of release 1.0
+(plan, section Power recovery): the function, the tile's outline and pins, and the block's
+outline, pins and bump map are those of 1.0. Both levels are signed off on the build
+inputs of commit ac21c6f: the sign-off command gives **SIGNOFF PASS** on `stage_tile`
+(29 checks, tile-route-5) and on `action_pipeline` (30 checks, top-route-7), with the
+bench lock in place and `signoff/pending` empty. These runs were made on the working
+tree's build, stage by stage, not from a clean checkout: the clean run of 1.1 from one
+commit has not been made (see Open items).
 
-| Figure | Release 1.0 | Release 1.1 | Bar |
+| Figure | Release 1.0 | Release 1.1 | Bar for 1.1 |
 |---|---|---|---|
 | Tile sign-off power (workload) | 20.09 mW | 16.86 mW (-16.1%) | at most 18.08 mW |
-| Tile setup at SS / hold at FF (sign-off) | +0.5 / +7.5 ps | +3.2 / +8.6 ps | at least 1.0's |
-| Tile IR drop (sign-off) | 0.544% | 0.416% | 0.6% |
-| Block full load, own power script | 167.2 mW | 149.05 mW, on the first 1.1 route and a trial top (estimate) | at most 150.5 mW |
+| Block sign-off power (workload) | 178.3 mW | 152.15 mW (-14.7%) | at most 160.5 mW |
+| Block full load, own power script | 167.2 mW | not read at this commit | at most 150.5 mW |
+| Idle, quarter load (own script) | 5.7%, 30.6% | not read at this commit | 15%, 40% |
+| Tile setup at SS / hold at FF (sign-off) | +0.5 / +7.5 ps | +3.5 / +8.6 ps | at least 1.0's |
+| Block setup at SS / hold at FF (sign-off) | +72.3 / +3.9 ps | +90.9 / **+3.6 ps** | at least 1.0's |
+| Flat timing, setup / hold (own script) | +0.5 / +4.2 ps | +3.5 / **+3.6 ps** | at least 1.0's |
+| Insertion, skew across the hierarchy (own script, SS) | 515.0, 81.0 ps | 549.8, 91.9 ps | 595, 100 ps |
+| SLVT share (own script) | 2.0% | 1.6% | 35% |
+| Tile IR drop, VDD / VSS (sign-off) | 0.544% / 0.499% | 0.378% / 0.416% | 0.6% |
+| Block IR drop, VDD / VSS (sign-off) | 1.777% / 1.615% | 1.491% / 1.665% | 1.8% |
+| Bump to cell at 1.25 times full load (own script) | 1.76% | not read at this commit | 3% |
 
-Open, as listed in `signoff/pending`: the tile's sign-off fails `electrical` on 2 data
-pins (328.2 and 321.0 ps against 320 ps), so its views and recorded figures are not
-renewed; the top was rebuilt on the 1.1 tile to GDS but not signed off; the clean run of
-1.1 from one commit was not made; the block's sign-off power, top timing and IR margins
-at 1.1 are not measured. Session time ran out after three tile routes (runs record
-tile-route-5).
+The block's hold slack at FF is 0.3 ps short of release 1.0's at sign-off, and the flat
+hold slack 0.6 ps short (own script, own-checks-11); these are the targets of release 1.1
+that are not met (see Open items). The tile's IR margin grew from 0.056 to
+0.184 points of its 0.6%; the block's VDD margin grew from 0.023 to 0.309 points, while its
+VSS margin shrank from 0.185 to 0.135 points, with the worst VSS drop now at a BIST
+register of the spine rather than at a tile. The release notes are in
+[doc/release.rst](doc/release.rst).
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README. Its build inputs are those of commit
-decb2ee, on which the clean run below was made. Both levels are signed off: the sign-off
-command gives **SIGNOFF PASS** on `stage_tile` (28 checks) and on `action_pipeline` (30 checks), and every own script passes.
-These figures come from `make signoff` on a clean checkout with `build/` linked to an empty
-folder (runs record signoff-clean-1), which rebuilt both levels from synthesis to GDS and
-repeated, file for file, the layouts of tile-route-4 and top-route-6. `signoff/pending`
-is empty.
+Release 1.0 is commit 5b6291e and builds from it. Its build inputs are those of commit
+decb2ee, on which its clean run was made. Both levels were signed off: the sign-off
+command gave **SIGNOFF PASS** on `stage_tile` (28 checks) and on `action_pipeline` (30
+checks), from `make signoff` on a clean checkout with `build/` linked to an empty folder
+(runs record signoff-clean-1), which rebuilt both levels from synthesis to GDS and
+repeated, file for file, the layouts of tile-route-4 and top-route-6.
 
-The RTL is frozen at commit fb46cba (Action pipeline plan, section RTL freeze). The release notes
-are in [doc/release.rst](doc/release.rst), and what the chip team needs to place the block
-is in [doc/integration.rst](doc/integration.rst).
+The RTL of 1.0 was frozen at commit fb46cba; release 1.1 changes the tile's RTL once, at
+commit 04c67d2 (plan, section RTL freeze). What the chip team needs to place the block is
+in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
@@ -50,29 +63,30 @@ is in [doc/integration.rst](doc/integration.rst).
 |---|---|---|---|
 | Throughput | 1 packet per cycle | 1.0 | bench `test=workload` |
 | Latency | at most 45 cycles, 5 a tile | 34, 4 a tile | bench `test=workload` |
-| Core clock, tile | 0.833 ns, every mode, SS to FF, 5% OCV | setup +0.5 ps, hold +7.5 ps (sign-off) | tile-route-4 |
-| Core clock, top | 0.833 ns, every mode, SS to FF, 5% OCV | setup +72.3 ps, hold +3.9 ps, `shift` hold among them (sign-off, estimate) | top-route-6 |
-| Flat timing across the hierarchy | register to register, every mode | setup +0.5 ps at SS, hold +4.2 ps at FF | own script, signoff-clean-1 |
-| Insertion delay | at most 595 ps | 515.0 ps at SS, 362.0 ps at FF (flat) | own script, signoff-clean-1 |
-| Skew | at most 100 ps across the hierarchy | 81.0 ps at SS, 62.8 ps at FF (flat) | own script, signoff-clean-1 |
-| Tile outline | 2:1, 52%, at most 7,100 um2 | 118.8 x 59.4 um (7,057 um2), 51.7% placed | tile-route-4 |
-| Block outline | at most 73,000 um2 | 552.96 x 130.95 um (72,410 um2) | top-route-6 |
-| Cells | tile about 25,000, top about 14,000, 214,000 in all | tile 23,248 synthesized (25,853 placed), top 3,736 (6,750 placed), 213,574 placed in all | tile-route-4, top-route-6 |
-| SLVT | at most 35% of instances | 2.0% of 213,574 (the clock trees) | own script, signoff-clean-1 |
+| Core clock, tile | 0.833 ns, every mode, SS to FF, 5% OCV | setup +3.5 ps, hold +8.6 ps (sign-off) | tile-route-5 |
+| Core clock, top | 0.833 ns, every mode, SS to FF, 5% OCV | setup +90.9 ps, hold +3.6 ps, `shift` hold among them (sign-off, estimate) | top-route-7 |
+| Flat timing across the hierarchy | register to register, every mode | setup +3.5 ps at SS, hold +3.6 ps at FF | own script, own-checks-11 |
+| Insertion delay | at most 595 ps | 549.8 ps at SS, 385.9 ps at FF (flat) | own script, own-checks-11 |
+| Skew | at most 100 ps across the hierarchy | 91.9 ps at SS, 68.9 ps at FF (flat) | own script, own-checks-11 |
+| Tile outline | 2:1, 52%, at most 7,100 um2 | 118.8 x 59.4 um (7,057 um2), 55.7% after the ECO | tile-route-5 |
+| Block outline | at most 73,000 um2 | 552.96 x 130.95 um (72,410 um2) | top-route-7 |
+| Cells | tile about 25,000, top about 14,000, 214,000 in all | tile 22,840 synthesized (25,599 placed), top 3,745 (6,717 placed), 211,509 placed in all | tile-route-5, top-route-7 |
+| SLVT | at most 35% of instances | 1.6% of 211,509 (the clock trees) | own script, own-checks-11 |
 | Idle power | at most 15% of full load | 5.7% (9.6 of 167.2 mW at TT, estimate) | own script, signoff-clean-1 |
 | Quarter-load power | at most 40% of full load | 30.6% (51.2 mW, estimate) | own script, signoff-clean-1 |
-| IR drop, tile | 0.6% at full load | 0.544% VDD, 0.499% VSS (sign-off) | tile-route-4 |
-| IR drop, top | 1.8% at full load | 1.777% VDD, 1.615% VSS (sign-off, estimate) | top-route-6 |
+| IR drop, tile | 0.6% at full load | 0.378% VDD, 0.416% VSS (sign-off) | tile-route-5 |
+| IR drop, top | 1.8% at full load | 1.491% VDD, 1.665% VSS (sign-off, estimate) | top-route-7 |
 | IR drop, bump to cell | 3% at 1.25 times full load | top cells 1.76% (VDD) and 1.55% (VSS), tile cells 0.98% and 1.00% at 1.25 times | own script, signoff-clean-1 |
-| Clock pin slew | 60 ps at TT | tile 44.9 ps, top 47.0 ps (sign-off) | tile-route-4, top-route-6 |
-| Data slew | 320 ps | tile 307.7 ps at SS, top 210.7 ps (sign-off) | tile-route-4, top-route-6 |
+| Clock pin slew | 60 ps at TT | tile 42.6 ps, top 41.9 ps (sign-off) | tile-route-5, top-route-7 |
+| Data slew | 320 ps | tile 297.4 ps at SS, top 213.7 ps (sign-off) | tile-route-5, top-route-7 |
 | Scan | 16 chains through the tiles | all 16 shift (2,016 to 2,023 flops each) and capture (32,274 flops) | own script, signoff-clean-1 |
 | Memory BIST | both SRAMs pass March C-, a planted fault fails its SRAM only | both pass; each fault fails its own SRAM only | own script, signoff-clean-1 |
 
 Figures marked as estimates rest on the staging SRAM's typical-only view (derated by 10%
 for timing) or on its assumed 2 mW while enabled, and every figure of the top rests on the
-tile's abstract and timing views. Sign-off and own-script figures were read on the clean
-run's files, which equal those of tile-route-4 and top-route-6. Records of the
+tile's abstract and timing views. Rows that name signoff-clean-1 are release 1.0's figures,
+read on that clean run's files (tile-route-4 and top-route-6); the own scripts of release
+1.1 ran on the final files of tile-route-5 and top-route-7 (own-checks-11). Records of the
 runs are in [runs/runs.rst](runs/runs.rst), and the sign-off figures of the recorded runs in
 [runs/signoff.csv](runs/signoff.csv).
 
@@ -152,16 +166,22 @@ on the hierarchical view, as the interface specification sets them.
 
 ## Open items and known weaknesses
 
-- The top's VDD drop is 1.777% against 1.8% at sign-off (runs record top-route-5 and
-  top-route-6). The M8 and M9 straps are already as wide as the deck allows, so a larger
-  load or a narrower margin would need more bumps or a denser M7.
-- The tile's setup slack is +0.5 ps at SS. It holds while the flow repeats exactly, which
-  it does at the pinned thread counts (the clean run reproduced every hand-off view).
-- The clean run (signoff-clean-1) was fast-forwarded from f74eea2 to decb2ee while it ran,
-  as its record states, and the lock check had nothing to compare in that clone, because
-  the originals of the locked limits lie beside the working tree only. It passed in the
-  working tree's runs on the same files.
-
+- Release 1.1 misses one of its targets: the block's hold slack at FF is +3.6 ps at
+  sign-off against release 1.0's +3.9 ps (top-route-7). The worst hold paths run from the
+  BIST's read registers to the output registers and from the arbiter to the SRAMs, at the
+  top's hold margin of 5 ps. One attempt was made in release 1.1; raising the top's hold
+  margin is the next, untried, step.
+- The clean run of release 1.1 (one commit from start to end, in a clone where the lock is
+  judged) has not been made: session time ran out after the tile's ECO took three versions
+  and the top three runs. Both sign-off passes and the own scripts' figures come from the
+  working tree's build, run stage by stage from the committed scripts.
+- The top's sign-off PASS comes from the run that wrote the figures (``--record``), in
+  which the ``record`` check had nothing to compare; the tile's PASS comes from a run after
+  its recording, in which ``record`` compared and passed.
+- The block's VSS drop is 1.665% against 1.8% at sign-off, its thinnest IR margin in 1.1
+  (1.615% in 1.0), at a BIST register of the spine; VDD fell to 1.491%.
+- The block's mean clock arrival rose by 27 ps at SS against 1.0 (integration notes, Clock
+  arrival), so a chip tree balanced to 1.0 must be balanced again.
 - Surviving mutants, by reasoning rather than proof. Top draw 11 resets source bits that
   are undefined after reset, and top draw 26 holds the stamping register's data clock gate
   open (power only). Tile draw 91 inverts `hdr_out_drain_valid`: the mutant is in all
@@ -174,11 +194,10 @@ on the hierarchical view, as the interface specification sets them.
   core reset high for at least 65 cycles. The tile's own bench is an extra bench and does
   not count at a release; the main bench alone reaches the mutant and coverage bars of
   both levels.
-- The routed ECO stages change thresholds only. The detailed router stops with DRT-1231
-  on nets whose wires it cut on a gcell line over one of their own pins, with or without
-  an edit (runs record tile-eco-probe). `unroute_split_pins` (`flow/tile/eco_probe.tcl`)
-  let one buffer route clean on a copy of the tile, in as long as a full route, but no ECO
-  stage of the flow uses it yet.
+- The tile's routed ECO reroutes every net of a new, larger or moved cell, and the nets
+  that the router cut over their own pins (`unroute_split_pins`); a rerouted net can come
+  out longer, which a second threshold swap on the extracted parasitics takes back
+  (tile-route-5).
 - The flow mode's hold check of `scan_en` into the AXI registers, which sit on the divided
   clock there, reads up to -4.6 ps at SS in the top's final report. No sign-off mode has
   that path: `func` and `mbist` hold `scan_en` at 0, and `shift` clocks the AXI registers
