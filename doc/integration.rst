@@ -522,9 +522,10 @@ sign-off runs of 1.1 the block's worst VDD drop lies at tile 4's supply pins and
 VSS drop at a BIST register of the spine (``u_memory_bist.read_data[6]``), and the tile's
 at the S1 clock tree's buffers near its middle. The project's own map at
 1.25 times full load, with the tile fed where the block's M7 straps cross its pins, puts
-the tile at 0.70% (VDD) and 0.66% (VSS) against 0.75% and the block at 1.76% and 1.55% against 2.25%. Summed
-from the bump to a cell, the worst supply path runs to 1.76% against 3% (own script,
-signoff-clean-1).
+the tile at 0.52% (VDD) and 0.54% (VSS) against 0.75% and the block at 1.51% and 1.67%
+against 2.25%. Summed from the bump to a cell, the worst supply path runs to 1.67% (VSS,
+a top cell) against 3%, and to a tile cell 0.85% (own script, own-checks-11; release 1.0:
+1.76%).
 
 Power
 -----
@@ -540,27 +541,28 @@ Power is given at TT from testbench activity, with 2 mW for each active SRAM.
      - 32 blocks
      - Run
    * - Full load (random headers every cycle, all four tenants, a copy running)
-     - 167.2 mW
-     - 5.35 W
-     - own script, signoff-clean-1
+     - 150.1 mW
+     - 4.80 W
+     - own script, own-checks-11
    * - Quarter load (one packet every four cycles, one tenant updating)
-     - 51.2 mW
-     - 1.64 W
-     - own script, signoff-clean-1
+     - 41.6 mW
+     - 1.33 W
+     - own script, own-checks-11
    * - Idle (no packets, no writes)
-     - 9.6 mW
-     - 0.31 W
-     - own script, signoff-clean-1
+     - 8.8 mW
+     - 0.28 W
+     - own script, own-checks-11
    * - Whole testbench workload
-     - 178.3 mW
-     - 5.71 W
-     - sign-off, top-route-6
+     - 152.2 mW
+     - 4.87 W
+     - sign-off, top-route-7
 
-At full load the eight tiles take 156.5 mW (18.7 to 20.8 mW each), the block's own
-standard cells 6.7 mW and the two SRAMs 4 mW, and the clock network (buffers, inverters and
-clock gates of both levels) 30.9 mW of the whole (own script, signoff-clean-1). In the
-sign-off figure each tile counts with 20.09 mW, the result of its own run (tile-route-4),
-so the eight tiles take 160.7 mW there, and the block's own standard cells 6.9 mW.
+At full load the eight tiles take 139.6 mW (16.8 to 18.6 mW each), the block's own
+standard cells 6.4 mW and the two SRAMs 4 mW, and the clock network (buffers, inverters and
+clock gates of both levels) 22.5 mW of the whole (own script, own-checks-11). In the
+sign-off figure each tile counts with 16.86 mW, the result of its own run (tile-route-5).
+Release 1.0 read 167.2 mW at full load (5.35 W for 32 blocks), 51.2 mW at quarter load and
+9.6 mW idle (signoff-clean-1), and 178.3 mW on the workload at sign-off (top-route-6).
 
 Known limits
 ------------

@@ -59,8 +59,8 @@ Changes against 1.0, each with its reason in the plan (section Power recovery):
      - -14.7%
    * - Block full load (own power script, TT)
      - 167.2 mW
-     - not read at this commit
-     - 
+     - 150.08 mW
+     - -10.2%
    * - Tile setup at SS, hold at FF
      - +0.5 ps, +7.5 ps
      - +3.5 ps, +8.6 ps
@@ -86,7 +86,13 @@ Changes against 1.0, each with its reason in the plan (section Power recovery):
      - 246.3 ps
      - -8.4 ps
 
-Open in 1.1: the block's hold slack at FF is 0.3 ps below 1.0's; the clean run of one
+The own scripts pass on the final files (own-checks-11): idle 5.9% and quarter load 27.7%
+of full load, flat setup +3.5 ps and hold +3.6 ps, insertion 549.8 ps and skew 91.9 ps
+across the hierarchy, SLVT 1.6%, bump to cell 1.67% at 1.25 times full load, scan shift
+and capture of all 16 chains, BIST and TAP on the netlist.
+
+Open in 1.1: the block's hold slack at FF is 0.3 ps below 1.0's at sign-off, and the
+flat hold 0.6 ps below; the clean run of one
 commit from start to end has not been made, so the figures above rest on the working
 tree's runs. The README lists both.
 

@@ -25,8 +25,8 @@ commit has not been made (see Open items).
 |---|---|---|---|
 | Tile sign-off power (workload) | 20.09 mW | 16.86 mW (-16.1%) | at most 18.08 mW |
 | Block sign-off power (workload) | 178.3 mW | 152.15 mW (-14.7%) | at most 160.5 mW |
-| Block full load, own power script | 167.2 mW | not read at this commit | at most 150.5 mW |
-| Idle, quarter load (own script) | 5.7%, 30.6% | not read at this commit | 15%, 40% |
+| Block full load, own power script | 167.2 mW | 150.08 mW (-10.2%) | at most 150.5 mW |
+| Idle, quarter load (own script) | 5.7%, 30.6% | 5.9%, 27.7% | 15%, 40% |
 | Tile setup at SS / hold at FF (sign-off) | +0.5 / +7.5 ps | +3.5 / +8.6 ps | at least 1.0's |
 | Block setup at SS / hold at FF (sign-off) | +72.3 / +3.9 ps | +90.9 / **+3.6 ps** | at least 1.0's |
 | Flat timing, setup / hold (own script) | +0.5 / +4.2 ps | +3.5 / **+3.6 ps** | at least 1.0's |
@@ -34,7 +34,7 @@ commit has not been made (see Open items).
 | SLVT share (own script) | 2.0% | 1.6% | 35% |
 | Tile IR drop, VDD / VSS (sign-off) | 0.544% / 0.499% | 0.378% / 0.416% | 0.6% |
 | Block IR drop, VDD / VSS (sign-off) | 1.777% / 1.615% | 1.491% / 1.665% | 1.8% |
-| Bump to cell at 1.25 times full load (own script) | 1.76% | not read at this commit | 3% |
+| Bump to cell at 1.25 times full load (own script) | 1.76% | 1.67% (VSS, top cells) | 3% |
 
 The block's hold slack at FF is 0.3 ps short of release 1.0's at sign-off, and the flat
 hold slack 0.6 ps short (own script, own-checks-11); these are the targets of release 1.1
@@ -72,14 +72,15 @@ in [doc/integration.rst](doc/integration.rst).
 | Block outline | at most 73,000 um2 | 552.96 x 130.95 um (72,410 um2) | top-route-7 |
 | Cells | tile about 25,000, top about 14,000, 214,000 in all | tile 22,840 synthesized (25,599 placed), top 3,745 (6,717 placed), 211,509 placed in all | tile-route-5, top-route-7 |
 | SLVT | at most 35% of instances | 1.6% of 211,509 (the clock trees) | own script, own-checks-11 |
-| Idle power | at most 15% of full load | 5.7% (9.6 of 167.2 mW at TT, estimate) | own script, signoff-clean-1 |
-| Quarter-load power | at most 40% of full load | 30.6% (51.2 mW, estimate) | own script, signoff-clean-1 |
+| Full-load power | at most 150.5 mW (release 1.1) | 150.08 mW at TT (estimate) | own script, own-checks-11 |
+| Idle power | at most 15% of full load | 5.9% (8.8 of 150.1 mW at TT, estimate) | own script, own-checks-11 |
+| Quarter-load power | at most 40% of full load | 27.7% (41.6 mW, estimate) | own script, own-checks-11 |
 | IR drop, tile | 0.6% at full load | 0.378% VDD, 0.416% VSS (sign-off) | tile-route-5 |
 | IR drop, top | 1.8% at full load | 1.491% VDD, 1.665% VSS (sign-off, estimate) | top-route-7 |
-| IR drop, bump to cell | 3% at 1.25 times full load | top cells 1.76% (VDD) and 1.55% (VSS), tile cells 0.98% and 1.00% at 1.25 times | own script, signoff-clean-1 |
+| IR drop, bump to cell | 3% at 1.25 times full load | top cells 1.51% (VDD) and 1.67% (VSS), tile cells 0.77% and 0.85% at 1.25 times | own script, own-checks-11 |
 | Clock pin slew | 60 ps at TT | tile 42.6 ps, top 41.9 ps (sign-off) | tile-route-5, top-route-7 |
 | Data slew | 320 ps | tile 297.4 ps at SS, top 213.7 ps (sign-off) | tile-route-5, top-route-7 |
-| Scan | 16 chains through the tiles | all 16 shift (2,016 to 2,023 flops each) and capture (32,274 flops) | own script, signoff-clean-1 |
+| Scan | 16 chains through the tiles | all 16 shift (2,032 to 2,040 flops each) and capture (32,530 flops) | own script, own-checks-11 |
 | Memory BIST | both SRAMs pass March C-, a planted fault fails its SRAM only | both pass; each fault fails its own SRAM only | own script, signoff-clean-1 |
 
 Figures marked as estimates rest on the staging SRAM's typical-only view (derated by 10%
@@ -134,8 +135,9 @@ committed files in `constraints/`, which select the mode (`func`, `shift`, `mbis
 The test command is `bash .ci/run`, which calls `make ci`: the sign-off tool's lock,
 design, bench, coverage (90% of lines and branches) and mutant checks for both levels, the
 tile flow through placement with its early constraint check and floorplan and placement
-checks, and the early check of the synthesized top. It passed (9 steps, 693 s) on commit decb2ee, and the commits after it
-change documents, records and pictures only.
+checks, and the early check of the synthesized top. It last passed in CI at commit 6f3b337
+(513 s); the commits of release 1.1 after it change the routed stages of both levels,
+which it does not run, and documents and records.
 
 ## Own scripts
 
@@ -143,7 +145,10 @@ These cover what the sign-off command does not measure (`make own-checks`). Each
 PASS or FAIL, fails on a missing input, and was seen to fail once on a bad input (runs
 records own-check-probes and own-check-probes-2).
 
-| Script | Checks | Result on signoff-clean-1 |
+Release 1.1's results are in runs record own-checks-11; the column below gives release
+1.0's.
+
+| Script | Checks | Result on signoff-clean-1 (release 1.0) |
 |---|---|---|
 | `flat-timing` | setup and hold of both netlists with each tile's SPEF, every mode at SS and FF | PASS in all three modes: register to register setup +0.5 ps at SS, hold +4.2 ps at FF |
 | `clock-tree` | insertion delay (595 ps) and skew (100 ps) over every core-clock flop of both levels | PASS, 515.0 ps and 81.0 ps at SS |
