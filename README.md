@@ -135,9 +135,9 @@ committed files in `constraints/`, which select the mode (`func`, `shift`, `mbis
 The test command is `bash .ci/run`, which calls `make ci`: the sign-off tool's lock,
 design, bench, coverage (90% of lines and branches) and mutant checks for both levels, the
 tile flow through placement with its early constraint check and floorplan and placement
-checks, and the early check of the synthesized top. It last passed in CI at commit 6f3b337
-(513 s); the commits of release 1.1 after it change the routed stages of both levels,
-which it does not run, and documents and records.
+checks, and the early check of the synthesized top. It passed (9 steps, about 13 minutes)
+on a fresh clone of commit 9103ac7 with `build/` linked to an empty folder and `HOME`
+empty; the commit that carries this sentence changes the README only.
 
 ## Own scripts
 
