@@ -11,8 +11,10 @@ interface specification (Action pipeline interface). Every figure here names the
 made it (Runs).
 
 These notes are at release 1.1. Both levels pass the sign-off command, the tile in
-tile-route-5 and the block, on the tile's views, in top-route-7; release 1.1 has not yet
-been rebuilt from a clean checkout (release 1.0 was, in signoff-clean-1). The outline,
+tile-route-5 and the block, on the tile's views, in top-route-7; a clean checkout of
+release 1.1 (d2f6c66) rebuilt both and repeated their figures (signoff-clean-2). The block
+of top-route-8 (the top's hold margin raised to 10 ps) has new timing views and the same
+outline, pins and abstract; its figures are in the README and the runs records. The outline,
 pins and bump map are those of release 1.0. Sections that give release 1.0's figures say
 so. The remaining limits are listed under `Known limits`_.
 

@@ -8,8 +8,10 @@ Release 1.1 is a drop-in replacement of release 1.0 with lower full-load power. 
 function and the locked testbench are those of 1.0; the tile's outline (118.8 x 59.4 um)
 and pin positions, and the block's outline, pins and bump map are unchanged. The tile's
 abstract differs from 1.0's only in its obstruction's rectangle, which follows the rows;
-the block's abstract is unchanged. Both levels pass the sign-off command on the build
-inputs of commit ac21c6f (the working tree's build, not a clean checkout).
+the block's abstract is unchanged. Release 1.1 was landed at commit d2f6c66 (build
+inputs of ac21c6f). ``make signoff`` on a clean clone of that commit, with ``build/``
+linked to an empty folder and the lock judged, gave the verdicts below (runs record
+signoff-clean-2) and repeated every recorded figure.
 
 .. list-table::
    :header-rows: 1
@@ -19,13 +21,12 @@ inputs of commit ac21c6f (the working tree's build, not a clean checkout).
      - Checks
    * - ``stage_tile``
      - SIGNOFF PASS
-     - 29 passed, the lock among them (tile-route-5). Not applicable: frozen, macros,
-       antenna, levels, faults
+     - 29 passed, ``lock`` and ``record`` among them (signoff-clean-2). Not applicable:
+       frozen, macros, antenna, levels, faults
    * - ``action_pipeline``
      - SIGNOFF PASS
-     - 30 passed, the lock and ``levels`` on the tile's pass among them (top-route-7). Not
-       applicable: frozen, antenna, faults, and ``record`` in this run, which wrote the
-       figures with ``--record``
+     - 31 passed, ``lock``, ``rebuilt``, ``record`` and ``levels`` on the tile's pass among
+       them (signoff-clean-2). Not applicable: frozen, antenna, faults
 
 Changes against 1.0, each with its reason in the plan (section Power recovery):
 
@@ -91,10 +92,13 @@ of full load, flat setup +3.5 ps and hold +3.6 ps, insertion 549.8 ps and skew 9
 across the hierarchy, SLVT 1.6%, bump to cell 1.67% at 1.25 times full load, scan shift
 and capture of all 16 chains, BIST and TAP on the netlist.
 
-Open in 1.1: the block's hold slack at FF is 0.3 ps below 1.0's at sign-off, and the
-flat hold 0.6 ps below; the clean run of one
-commit from start to end has not been made, so the figures above rest on the working
-tree's runs. The README lists both.
+Hold at the top (after d2f6c66): the block's hold slack at FF of +3.6 ps in d2f6c66 is
+0.3 ps below 1.0's. The next commit raises the top's hold margin from 5 to 10 ps
+(top-route-8): setup +81.9 ps at SS, hold +9.7 ps at FF, power 152.31 mW and IR drop
+1.50% VDD and 1.66% VSS at sign-off, in a run that wrote the figures and failed only
+``rebuilt`` because its views were committed after it. The flat hold slack (+3.6 ps
+against 1.0's +4.2 ps in own-checks-11) and the own power script have not been read on
+that top, and that commit has not had a clean run of its own. The README lists these.
 
 Release 1.0
 -----------

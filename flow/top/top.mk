@@ -45,9 +45,11 @@ export TOP_CLOCK_REGISTER_LEAD := 30
 export TOP_HOP_MARGIN := 10
 # delay cells that hold repair may use, and its margin in ps. the top takes none: with
 # the kit's HB cells at a 10 ps margin, the header inputs' hold buffers took the block's
-# worst setup slack from 70.2 to 34.7 ps in the final report
+# worst setup slack from 70.2 to 34.7 ps in the final report. at a margin of 5 ps the
+# routed block kept +3.6 ps at sign-off (release 1.0: +3.9), 1.4 ps under the margin that
+# repair at global route aimed at (runs record top-route-7), so the margin is 10 ps
 export TOP_HOLD_CELLS :=
-export TOP_HOLD_MARGIN := 5
+export TOP_HOLD_MARGIN := 10
 TOP_CLOCK_VARS := TOP_MACRO_HALO TOP_CHANNEL TOP_CLOCK_STEP TOP_CLOCK_TRUNK_CELL \
 	TOP_CLOCK_DRIVER_CELL TOP_CLOCK_PAD_CELL TOP_CLOCK_CHAIN_CELL TOP_CLOCK_CHAIN_LENGTH \
 	TOP_CLOCK_TREE_CELLS TOP_CLOCK_REGISTER_LEAD TOP_HOLD_CELLS TOP_HOLD_MARGIN

@@ -14,12 +14,20 @@ image loader with two 256 x 32 staging SRAMs, the drain tracker, memory BIST and
 
 Release 1.1 cuts the block's full-load power as a drop-in replacement of release 1.0
 (plan, section Power recovery): the function, the tile's outline and pins, and the block's
-outline, pins and bump map are those of 1.0. Both levels are signed off on the build
-inputs of commit ac21c6f: the sign-off command gives **SIGNOFF PASS** on `stage_tile`
-(29 checks, tile-route-5) and on `action_pipeline` (30 checks, top-route-7), with the
-bench lock in place and `signoff/pending` empty. These runs were made on the working
-tree's build, stage by stage, not from a clean checkout: the clean run of 1.1 from one
-commit has not been made (see Open items).
+outline, pins and bump map are those of 1.0. It was landed at commit d2f6c66 (build inputs
+of ac21c6f), and `make signoff` on a clean clone of that commit, with `build/` linked to an
+empty folder and the lock judged, gave **SIGNOFF PASS** on `stage_tile` (29 checks) and on
+`action_pipeline` (31 checks), with `lock`, `record` and `rebuilt` among them and
+`signoff/pending` empty (runs record signoff-clean-2). That run rebuilt the tile's views
+byte for byte and repeated every recorded figure of tile-route-5 and top-route-7.
+
+Its block hold slack at FF (+3.6 ps) missed release 1.0's +3.9 ps. The commit that carries
+this text raises the top's hold margin from 5 to 10 ps and nothing else in the flow; on the
+same tile, its top (top-route-8) reads setup +81.9 ps at SS and hold +9.7 ps at FF at sign-off, with power 152.31 mW and IR drop
+1.50% VDD and 1.66% VSS. Its sign-off run wrote the figures (`--record`) and passed every
+check but `rebuilt`, because its views were committed after it; a plain run on the
+committed views had not ended when this was written (see Open items). The clean run of this
+commit from start to end has not been made (see Open items).
 
 | Figure | Release 1.0 | Release 1.1 | Bar for 1.1 |
 |---|---|---|---|
@@ -28,17 +36,18 @@ commit has not been made (see Open items).
 | Block full load, own power script | 167.2 mW | 150.08 mW (-10.2%) | at most 150.5 mW |
 | Idle, quarter load (own script) | 5.7%, 30.6% | 5.9%, 27.7% | 15%, 40% |
 | Tile setup at SS / hold at FF (sign-off) | +0.5 / +7.5 ps | +3.5 / +8.6 ps | at least 1.0's |
-| Block setup at SS / hold at FF (sign-off) | +72.3 / +3.9 ps | +90.9 / **+3.6 ps** | at least 1.0's |
-| Flat timing, setup / hold (own script) | +0.5 / +4.2 ps | +3.5 / **+3.6 ps** | at least 1.0's |
+| Block setup at SS / hold at FF (sign-off) | +72.3 / +3.9 ps | +81.9 / +9.7 ps (top-route-8; d2f6c66: +90.9 / **+3.6 ps**) | at least 1.0's |
+| Flat timing, setup / hold (own script) | +0.5 / +4.2 ps | +3.5 / **+3.6 ps** (d2f6c66, own-checks-11; top-route-8 not yet read) | at least 1.0's |
 | Insertion, skew across the hierarchy (own script, SS) | 515.0, 81.0 ps | 549.8, 91.9 ps | 595, 100 ps |
 | SLVT share (own script) | 2.0% | 1.6% | 35% |
 | Tile IR drop, VDD / VSS (sign-off) | 0.544% / 0.499% | 0.378% / 0.416% | 0.6% |
 | Block IR drop, VDD / VSS (sign-off) | 1.777% / 1.615% | 1.491% / 1.665% | 1.8% |
 | Bump to cell at 1.25 times full load (own script) | 1.76% | 1.67% (VSS, top cells) | 3% |
 
-The block's hold slack at FF is 0.3 ps short of release 1.0's at sign-off, and the flat
-hold slack 0.6 ps short (own script, own-checks-11); these are the targets of release 1.1
-that are not met (see Open items). The tile's IR margin grew from 0.056 to
+At d2f6c66 the block's hold slack at FF was 0.3 ps short of release 1.0's at sign-off, and
+the flat hold slack 0.6 ps short (own-checks-11). Top-route-8 brings the block's to +9.7 ps;
+the flat figure on top-route-8 was not read before this commit (see Open items). Other
+figures in the table are those of d2f6c66 unless they name top-route-8. The tile's IR margin grew from 0.056 to
 0.184 points of its 0.6%; the block's VDD margin grew from 0.023 to 0.309 points, while its
 VSS margin shrank from 0.185 to 0.135 points, with the worst VSS drop now at a BIST
 register of the spine rather than at a tile. The release notes are in
@@ -64,7 +73,7 @@ in [doc/integration.rst](doc/integration.rst).
 | Throughput | 1 packet per cycle | 1.0 | bench `test=workload` |
 | Latency | at most 45 cycles, 5 a tile | 34, 4 a tile | bench `test=workload` |
 | Core clock, tile | 0.833 ns, every mode, SS to FF, 5% OCV | setup +3.5 ps, hold +8.6 ps (sign-off) | tile-route-5 |
-| Core clock, top | 0.833 ns, every mode, SS to FF, 5% OCV | setup +90.9 ps, hold +3.6 ps, `shift` hold among them (sign-off, estimate) | top-route-7 |
+| Core clock, top | 0.833 ns, every mode, SS to FF, 5% OCV | setup +81.9 ps, hold +9.7 ps, `shift` hold among them (sign-off, estimate) | top-route-8 |
 | Flat timing across the hierarchy | register to register, every mode | setup +3.5 ps at SS, hold +3.6 ps at FF | own script, own-checks-11 |
 | Insertion delay | at most 595 ps | 549.8 ps at SS, 385.9 ps at FF (flat) | own script, own-checks-11 |
 | Skew | at most 100 ps across the hierarchy | 91.9 ps at SS, 68.9 ps at FF (flat) | own script, own-checks-11 |
@@ -171,18 +180,22 @@ on the hierarchical view, as the interface specification sets them.
 
 ## Open items and known weaknesses
 
-- Release 1.1 misses one of its targets: the block's hold slack at FF is +3.6 ps at
-  sign-off against release 1.0's +3.9 ps (top-route-7). The worst hold paths run from the
-  BIST's read registers to the output registers and from the arbiter to the SRAMs, at the
-  top's hold margin of 5 ps. One attempt was made in release 1.1; raising the top's hold
-  margin is the next, untried, step.
-- The clean run of release 1.1 (one commit from start to end, in a clone where the lock is
-  judged) has not been made: session time ran out after the tile's ECO took three versions
-  and the top three runs. Both sign-off passes and the own scripts' figures come from the
-  working tree's build, run stage by stage from the committed scripts.
-- The top's sign-off PASS comes from the run that wrote the figures (``--record``), in
-  which the ``record`` check had nothing to compare; the tile's PASS comes from a run after
-  its recording, in which ``record`` compared and passed.
+- The block's hold slack at FF: release 1.1 as landed at d2f6c66 kept +3.6 ps at sign-off
+  against release 1.0's +3.9 ps (top-route-7, repeated by signoff-clean-2). The commit that
+  carries this text raises the top's hold margin from 5 to 10 ps (second attempt,
+  top-route-8): +9.7 ps at sign-off, setup +81.9 ps, power 152.31 mW. Its sign-off run
+  passed every check except `rebuilt` (views committed after the run); the plain run on
+  the committed views had not ended when this commit was made.
+- Flat hold (own script) is +3.6 ps against release 1.0's +4.2 ps at d2f6c66
+  (own-checks-11). The own scripts had not run on top-route-8 when this commit was made,
+  so the flat hold, the own power script's full load (150.08 mW at d2f6c66, bar 150.5 mW;
+  the new top adds 311 hold buffers and 0.16 mW at sign-off) and the other own figures of
+  the new top are not yet read. If the flat miss lies inside a tile, the top's margin
+  cannot mend it.
+- The clean run (signoff-clean-2) was made of d2f6c66, not of the commit that raises the
+  top's hold margin: that commit changes only the top's flow setting, its views and its
+  recorded figures, and its tile is the one that the clean run rebuilt, but it has not
+  itself been run from one commit from start to end.
 - The block's VSS drop is 1.665% against 1.8% at sign-off, its thinnest IR margin in 1.1
   (1.615% in 1.0), at a BIST register of the spine; VDD fell to 1.491%.
 - The block's mean clock arrival rose by 27 ps at SS against 1.0 (integration notes, Clock
