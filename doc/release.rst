@@ -95,8 +95,8 @@ and capture of all 16 chains, BIST and TAP on the netlist.
 Hold at the top (after d2f6c66): the block's hold slack at FF of +3.6 ps in d2f6c66 is
 0.3 ps below 1.0's. The next commit raises the top's hold margin from 5 to 10 ps
 (top-route-8): setup +81.9 ps at SS, hold +9.7 ps at FF, power 152.31 mW and IR drop
-1.50% VDD and 1.66% VSS at sign-off, in a run that wrote the figures and failed only
-``rebuilt`` because its views were committed after it. The flat hold slack (+3.6 ps
+1.50% VDD and 1.66% VSS at sign-off, with SIGNOFF PASS (31 checks) in a plain run on its
+committed views and figures. The flat hold slack (+3.6 ps
 against 1.0's +4.2 ps in own-checks-11) and the own power script have not been read on
 that top, and that commit has not had a clean run of its own. The README lists these.
 

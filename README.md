@@ -24,9 +24,9 @@ byte for byte and repeated every recorded figure of tile-route-5 and top-route-7
 Its block hold slack at FF (+3.6 ps) missed release 1.0's +3.9 ps. The commit that carries
 this text raises the top's hold margin from 5 to 10 ps and nothing else in the flow; on the
 same tile, its top (top-route-8) reads setup +81.9 ps at SS and hold +9.7 ps at FF at sign-off, with power 152.31 mW and IR drop
-1.50% VDD and 1.66% VSS. Its sign-off run wrote the figures (`--record`) and passed every
-check but `rebuilt`, because its views were committed after it; a plain run on the
-committed views had not ended when this was written (see Open items). The clean run of this
+1.50% VDD and 1.66% VSS. A plain sign-off run on the committed views and figures gives
+**SIGNOFF PASS** on `action_pipeline` (31 checks, `lock`, `rebuilt` 4 of 4, `record` 24 of 24
+and `levels` among them), on the tile of the clean run, which passed beside it. The clean run of this
 commit from start to end has not been made (see Open items).
 
 | Figure | Release 1.0 | Release 1.1 | Bar for 1.1 |
@@ -183,9 +183,9 @@ on the hierarchical view, as the interface specification sets them.
 - The block's hold slack at FF: release 1.1 as landed at d2f6c66 kept +3.6 ps at sign-off
   against release 1.0's +3.9 ps (top-route-7, repeated by signoff-clean-2). The commit that
   carries this text raises the top's hold margin from 5 to 10 ps (second attempt,
-  top-route-8): +9.7 ps at sign-off, setup +81.9 ps, power 152.31 mW. Its sign-off run
-  passed every check except `rebuilt` (views committed after the run); the plain run on
-  the committed views had not ended when this commit was made.
+  top-route-8): +9.7 ps at sign-off, setup +81.9 ps, power 152.31 mW. A plain sign-off run on
+  the committed views gives SIGNOFF PASS (31 checks); this item is closed, and is kept
+  here for the record of the two attempts.
 - Flat hold (own script) was +3.6 ps against release 1.0's +4.2 ps at d2f6c66
   (own-checks-11). On top-route-8 the `func` mode reads setup +3.5 ps at SS and hold
   +8.6 ps at FF, the worst hold path now inside tile 1 (`container[11].alu.operand_b[1]`
