@@ -37,7 +37,7 @@ commit from start to end has not been made (see Open items).
 | Idle, quarter load (own script) | 5.7%, 30.6% | 5.9%, 27.7% | 15%, 40% |
 | Tile setup at SS / hold at FF (sign-off) | +0.5 / +7.5 ps | +3.5 / +8.6 ps | at least 1.0's |
 | Block setup at SS / hold at FF (sign-off) | +72.3 / +3.9 ps | +81.9 / +9.7 ps (top-route-8; d2f6c66: +90.9 / **+3.6 ps**) | at least 1.0's |
-| Flat timing, setup / hold (own script) | +0.5 / +4.2 ps | +3.5 / +8.6 ps in `func` (top-route-8, own-checks-12, other modes running); d2f6c66: +3.5 / **+3.6 ps** | at least 1.0's |
+| Flat timing, setup / hold (own script) | +0.5 / +4.2 ps | +3.5 / +8.6 ps, every mode (top-route-8, own-checks-12); d2f6c66: +3.5 / **+3.6 ps** | at least 1.0's |
 | Insertion, skew across the hierarchy (own script, SS) | 515.0, 81.0 ps | 549.8, 91.9 ps | 595, 100 ps |
 | SLVT share (own script) | 2.0% | 1.6% | 35% |
 | Tile IR drop, VDD / VSS (sign-off) | 0.544% / 0.499% | 0.378% / 0.416% | 0.6% |
@@ -46,7 +46,7 @@ commit from start to end has not been made (see Open items).
 
 At d2f6c66 the block's hold slack at FF was 0.3 ps short of release 1.0's at sign-off, and
 the flat hold slack 0.6 ps short (own-checks-11). Top-route-8 brings the block's to +9.7 ps;
-its flat hold in `func` reads +8.6 ps (own-checks-12, other modes still running; see Open items). Other
+its flat hold reads +8.6 ps in every mode (own-checks-12; see Open items). Other
 figures in the table are those of d2f6c66 unless they name top-route-8. The tile's IR margin grew from 0.056 to
 0.184 points of its 0.6%; the block's VDD margin grew from 0.023 to 0.309 points, while its
 VSS margin shrank from 0.185 to 0.135 points, with the worst VSS drop now at a BIST
@@ -189,10 +189,12 @@ on the hierarchical view, as the interface specification sets them.
 - Flat hold (own script) was +3.6 ps against release 1.0's +4.2 ps at d2f6c66
   (own-checks-11). On top-route-8 the `func` mode reads setup +3.5 ps at SS and hold
   +8.6 ps at FF, the worst hold path now inside tile 1 (`container[11].alu.operand_b[1]`
-  to `s1_source_used[19]`, equal to the tile's own +8.6 ps); the `mbist` and `shift` modes,
-  the own power script's full load (150.08 mW at d2f6c66, bar 150.5 mW; the new top adds
-  311 hold buffers and 0.16 mW at sign-off) and the other own scripts were still running
-  when this commit was made (own-checks-12).
+  to `s1_source_used[19]`, equal to the tile's own +8.6 ps); `mbist` reads the same and `shift` +9.7 ps,
+  so the flat target is met on top-route-8 (own-checks-12), as are insertion (548.9 ps),
+  skew (91.9 ps), SLVT (1.6%) and the scan-enable structure. The own power script's full
+  load (150.08 mW at d2f6c66, bar 150.5 mW; the new top adds 311 hold buffers and 0.16 mW
+  at sign-off), the IR map, and the scan, four-state and BIST netlist runs had not
+  finished on top-route-8 when this commit was made: their figures are d2f6c66's.
 - The clean run (signoff-clean-2) was made of d2f6c66, not of the commit that raises the
   top's hold margin: that commit changes only the top's flow setting, its views and its
   recorded figures, and its tile is the one that the clean run rebuilt, but it has not
