@@ -33,7 +33,7 @@ commit from start to end has not been made (see Open items).
 |---|---|---|---|
 | Tile sign-off power (workload) | 20.09 mW | 16.86 mW (-16.1%) | at most 18.08 mW |
 | Block sign-off power (workload) | 178.3 mW | 152.15 mW (-14.7%) | at most 160.5 mW |
-| Block full load, own power script | 167.2 mW | 150.08 mW (-10.2%) | at most 150.5 mW |
+| Block full load, own power script | 167.2 mW | 150.24 mW (-10.1%, top-route-8); 150.08 mW at d2f6c66 | at most 150.5 mW |
 | Idle, quarter load (own script) | 5.7%, 30.6% | 5.9%, 27.7% | 15%, 40% |
 | Tile setup at SS / hold at FF (sign-off) | +0.5 / +7.5 ps | +3.5 / +8.6 ps | at least 1.0's |
 | Block setup at SS / hold at FF (sign-off) | +72.3 / +3.9 ps | +81.9 / +9.7 ps (top-route-8; d2f6c66: +90.9 / **+3.6 ps**) | at least 1.0's |
@@ -192,9 +192,10 @@ on the hierarchical view, as the interface specification sets them.
   to `s1_source_used[19]`, equal to the tile's own +8.6 ps); `mbist` reads the same and `shift` +9.7 ps,
   so the flat target is met on top-route-8 (own-checks-12), as are insertion (548.9 ps),
   skew (91.9 ps), SLVT (1.6%) and the scan-enable structure. The own power script's full
-  load (150.08 mW at d2f6c66, bar 150.5 mW; the new top adds 311 hold buffers and 0.16 mW
-  at sign-off), the IR map, and the scan, four-state and BIST netlist runs had not
-  finished on top-route-8 when this commit was made: their figures are d2f6c66's.
+  load on top-route-8 is 150.24 mW (150.08 at d2f6c66, bar 150.5 mW; the new top's 311 hold
+  buffers), quarter load 27.7%. The idle figure, the IR map, and the scan, four-state and
+  BIST netlist runs had not finished on top-route-8 when this commit was made: their
+  figures are d2f6c66's.
 - The clean run (signoff-clean-2) was made of d2f6c66, not of the commit that raises the
   top's hold margin: that commit changes only the top's flow setting, its views and its
   recorded figures, and its tile is the one that the clean run rebuilt, but it has not
