@@ -34,15 +34,15 @@ commit from start to end has not been made (see Open items).
 | Tile sign-off power (workload) | 20.09 mW | 16.86 mW (-16.1%) | at most 18.08 mW |
 | Block sign-off power (workload) | 178.3 mW | 152.15 mW (-14.7%) | at most 160.5 mW |
 | Block full load, own power script | 167.2 mW | 150.24 mW (-10.1%, top-route-8); 150.08 mW at d2f6c66 | at most 150.5 mW |
-| Idle, quarter load (own script) | 5.7%, 30.6% | 5.9%, 27.7% | 15%, 40% |
+| Idle, quarter load (own script) | 5.7%, 30.6% | 5.9%, 27.7% (top-route-8, own-checks-13) | 15%, 40% |
 | Tile setup at SS / hold at FF (sign-off) | +0.5 / +7.5 ps | +3.5 / +8.6 ps | at least 1.0's |
 | Block setup at SS / hold at FF (sign-off) | +72.3 / +3.9 ps | +81.9 / +9.7 ps (top-route-8; d2f6c66: +90.9 / **+3.6 ps**) | at least 1.0's |
 | Flat timing, setup / hold (own script) | +0.5 / +4.2 ps | +3.5 / +8.6 ps, every mode (top-route-8, own-checks-12); d2f6c66: +3.5 / **+3.6 ps** | at least 1.0's |
-| Insertion, skew across the hierarchy (own script, SS) | 515.0, 81.0 ps | 549.8, 91.9 ps | 595, 100 ps |
+| Insertion, skew across the hierarchy (own script, SS) | 515.0, 81.0 ps | 548.9, 91.9 ps (top-route-8, own-checks-12) | 595, 100 ps |
 | SLVT share (own script) | 2.0% | 1.6% | 35% |
 | Tile IR drop, VDD / VSS (sign-off) | 0.544% / 0.499% | 0.378% / 0.416% | 0.6% |
-| Block IR drop, VDD / VSS (sign-off) | 1.777% / 1.615% | 1.491% / 1.665% | 1.8% |
-| Bump to cell at 1.25 times full load (own script) | 1.76% | 1.67% (VSS, top cells) | 3% |
+| Block IR drop, VDD / VSS (sign-off) | 1.777% / 1.615% | 1.497% / 1.660% (top-route-8; d2f6c66: 1.491% / 1.665%) | 1.8% |
+| Bump to cell at 1.25 times full load (own script) | 1.76% | 1.67% (VSS, top cells; top-route-8, own-checks-13) | 3% |
 
 At d2f6c66 the block's hold slack at FF was 0.3 ps short of release 1.0's at sign-off, and
 the flat hold slack 0.6 ps short (own-checks-11). Top-route-8 brings the block's to +9.7 ps;
@@ -74,29 +74,30 @@ in [doc/integration.rst](doc/integration.rst).
 | Latency | at most 45 cycles, 5 a tile | 34, 4 a tile | bench `test=workload` |
 | Core clock, tile | 0.833 ns, every mode, SS to FF, 5% OCV | setup +3.5 ps, hold +8.6 ps (sign-off) | tile-route-5 |
 | Core clock, top | 0.833 ns, every mode, SS to FF, 5% OCV | setup +81.9 ps, hold +9.7 ps, `shift` hold among them (sign-off, estimate) | top-route-8 |
-| Flat timing across the hierarchy | register to register, every mode | setup +3.5 ps at SS, hold +3.6 ps at FF | own script, own-checks-11 |
-| Insertion delay | at most 595 ps | 549.8 ps at SS, 385.9 ps at FF (flat) | own script, own-checks-11 |
-| Skew | at most 100 ps across the hierarchy | 91.9 ps at SS, 68.9 ps at FF (flat) | own script, own-checks-11 |
+| Flat timing across the hierarchy | register to register, every mode | setup +3.5 ps at SS, hold +8.6 ps at FF | own script, own-checks-12 |
+| Insertion delay | at most 595 ps | 548.9 ps at SS, 385.1 ps at FF (flat) | own script, own-checks-12 |
+| Skew | at most 100 ps across the hierarchy | 91.9 ps at SS, 68.6 ps at FF (flat) | own script, own-checks-12 |
 | Tile outline | 2:1, 52%, at most 7,100 um2 | 118.8 x 59.4 um (7,057 um2), 55.7% after the ECO | tile-route-5 |
-| Block outline | at most 73,000 um2 | 552.96 x 130.95 um (72,410 um2) | top-route-7 |
-| Cells | tile about 25,000, top about 14,000, 214,000 in all | tile 22,840 synthesized (25,599 placed), top 3,745 (6,717 placed), 211,509 placed in all | tile-route-5, top-route-7 |
-| SLVT | at most 35% of instances | 1.6% of 211,509 (the clock trees) | own script, own-checks-11 |
-| Full-load power | at most 150.5 mW (release 1.1) | 150.08 mW at TT (estimate) | own script, own-checks-11 |
-| Idle power | at most 15% of full load | 5.9% (8.8 of 150.1 mW at TT, estimate) | own script, own-checks-11 |
-| Quarter-load power | at most 40% of full load | 27.7% (41.6 mW, estimate) | own script, own-checks-11 |
+| Block outline | at most 73,000 um2 | 552.96 x 130.95 um (72,410 um2) | top-route-8 |
+| Cells | tile about 25,000, top about 14,000, 214,000 in all | tile 22,840 synthesized (25,599 placed), top 3,745 (7,028 placed), 211,820 instances in all | tile-route-5, top-route-8 |
+| SLVT | at most 35% of instances | 1.6% of 211,820 (the clock trees) | own script, own-checks-12 |
+| Full-load power | at most 150.5 mW (release 1.1) | 150.24 mW at TT (estimate) | own script, own-checks-13 |
+| Idle power | at most 15% of full load | 5.9% (8.8 of 150.2 mW at TT, estimate) | own script, own-checks-13 |
+| Quarter-load power | at most 40% of full load | 27.7% (41.7 mW, estimate) | own script, own-checks-13 |
 | IR drop, tile | 0.6% at full load | 0.378% VDD, 0.416% VSS (sign-off) | tile-route-5 |
-| IR drop, top | 1.8% at full load | 1.491% VDD, 1.665% VSS (sign-off, estimate) | top-route-7 |
-| IR drop, bump to cell | 3% at 1.25 times full load | top cells 1.51% (VDD) and 1.67% (VSS), tile cells 0.77% and 0.85% at 1.25 times | own script, own-checks-11 |
-| Clock pin slew | 60 ps at TT | tile 42.6 ps, top 41.9 ps (sign-off) | tile-route-5, top-route-7 |
-| Data slew | 320 ps | tile 297.4 ps at SS, top 213.7 ps (sign-off) | tile-route-5, top-route-7 |
-| Scan | 16 chains through the tiles | all 16 shift (2,032 to 2,040 flops each) and capture (32,530 flops) | own script, own-checks-11 |
-| Memory BIST | both SRAMs pass March C-, a planted fault fails its SRAM only | both pass; each fault fails its own SRAM only | own script, signoff-clean-1 |
+| IR drop, top | 1.8% at full load | 1.497% VDD, 1.660% VSS (sign-off, estimate) | top-route-8 |
+| IR drop, bump to cell | 3% at 1.25 times full load | top cells 1.52% (VDD) and 1.67% (VSS), tile cells 0.77% and 0.85% at 1.25 times | own script, own-checks-13 |
+| Clock pin slew | 60 ps at TT | tile 42.6 ps, top 41.7 ps (sign-off) | tile-route-5, top-route-8 |
+| Data slew | 320 ps | tile 297.4 ps at SS, top 217.1 ps (sign-off) | tile-route-5, top-route-8 |
+| Scan | 16 chains through the tiles | all 16 shift (2,032 to 2,040 flops each) and capture (32,530 flops) | own script, own-checks-13 |
+| Memory BIST | both SRAMs pass March C-, a planted fault fails its SRAM only | both pass; each fault fails its own SRAM only | own script, own-checks-13 |
 
 Figures marked as estimates rest on the staging SRAM's typical-only view (derated by 10%
 for timing) or on its assumed 2 mW while enabled, and every figure of the top rests on the
 tile's abstract and timing views. Rows that name signoff-clean-1 are release 1.0's figures,
 read on that clean run's files (tile-route-4 and top-route-6); the own scripts of release
-1.1 ran on the final files of tile-route-5 and top-route-7 (own-checks-11). Records of the
+1.1 ran on the final files of tile-route-5 and top-route-8 (own-checks-12 and
+own-checks-13). Records of the
 runs are in [runs/runs.rst](runs/runs.rst), and the sign-off figures of the recorded runs in
 [runs/signoff.csv](runs/signoff.csv).
 
@@ -154,8 +155,8 @@ These cover what the sign-off command does not measure (`make own-checks`). Each
 PASS or FAIL, fails on a missing input, and was seen to fail once on a bad input (runs
 records own-check-probes and own-check-probes-2).
 
-Release 1.1's results are in runs record own-checks-11; the column below gives release
-1.0's.
+Release 1.1's results are in runs records own-checks-12 and own-checks-13 (top-route-8),
+where every script printed PASS; the column below gives release 1.0's.
 
 | Script | Checks | Result on signoff-clean-1 (release 1.0) |
 |---|---|---|
@@ -193,9 +194,9 @@ on the hierarchical view, as the interface specification sets them.
   so the flat target is met on top-route-8 (own-checks-12), as are insertion (548.9 ps),
   skew (91.9 ps), SLVT (1.6%) and the scan-enable structure. The own power script's full
   load on top-route-8 is 150.24 mW (150.08 at d2f6c66, bar 150.5 mW; the new top's 311 hold
-  buffers), quarter load 27.7%. The idle figure, the IR map, and the scan, four-state and
-  BIST netlist runs had not finished on top-route-8 when this commit was made: their
-  figures are d2f6c66's.
+  buffers), quarter load 27.7%, idle 5.9%; the IR map (bump to cell 1.52% VDD and 1.67%
+  VSS), and the scan, four-state and BIST netlist runs pass on top-route-8 as well
+  (own-checks-13). This item is closed and kept for the record.
 - The clean run (signoff-clean-2) was made of d2f6c66, not of the commit that raises the
   top's hold margin: that commit changes only the top's flow setting, its views and its
   recorded figures, and its tile is the one that the clean run rebuilt, but it has not
