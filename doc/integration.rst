@@ -237,35 +237,38 @@ sessions that write the timing views. Sign-off drives ``clk`` through a BUFx4 an
      - Deparser window (ps)
      - ``axi_clk`` arrival (ps)
    * - SS
-     - 450.8
-     - 460.2
-     - 442.8 to 475.8
-     - 425.8 to 458.8
-     - 474.9
+     - 477.3
+     - 486.7
+     - 469.3 to 502.3
+     - 452.3 to 485.3
+     - 491.1
    * - TT
-     - 361.7
-     - 367.7
-     - 353.7 to 386.7
-     - 336.7 to 369.7
-     - 362.8
+     - 385.8
+     - 391.8
+     - 377.8 to 410.8
+     - 360.8 to 393.8
+     - 381.0
    * - FF
-     - 314.8
-     - 319.1
-     - 306.8 to 339.8
-     - 289.8 to 322.8
-     - 303.0
+     - 337.3
+     - 341.6
+     - 329.3 to 362.3
+     - 312.3 to 345.3
+     - 321.8
 
 Arrival, windows and ``axi_clk`` come from the timing view sessions on the final files of
-top-route-6, the sign-off column from the sign-off run of top-route-6. In that run the
-registers on the core-clock port paths lay within 11.1 ps (SS), 8.4 ps (TT) and 6.2 ps
-(FF) of the mean.
+top-route-8, the sign-off column from the sign-off run of top-route-8. In that run the
+registers on the core-clock port paths lay within 8.3 ps (SS), 6.4 ps (TT) and 4.6 ps
+(FF) of the mean. Release 1.0 (top-route-6) read 460.2, 367.7 and 319.1 ps at sign-off
+and 450.8, 361.7 and 314.8 ps in the view sessions, so a chip tree balanced to 1.0's
+arrival must be balanced again for 1.1: the mean arrival at sign-off rose by 26.5 ps at
+SS, 24.1 ps at TT and 22.5 ps at FF.
 
 Each timing view also states a clock tree path. The block's follows the arrival at the
-tiles' clock pins, which the final stage of top-route-6 put at 282.0 to 291.1 ps at SS with
-the BUFx4 driver and the 5% late derate. It is not the arrival at the block's own
-registers, which is part of the view's arcs. A chip clock tree that balanced the parser
-and deparser against the clock tree path would clock them 184 to 227 ps early at SS, so
-they must be balanced against the arrival in the table above.
+tiles' clock pins, which the final stage of top-route-8 put at 290.6 to 303.4 ps at SS with
+the BUFx4 driver and the 5% late derate (282.0 to 291.1 ps in release 1.0). It is not the
+arrival at the block's own registers, which is part of the view's arcs. A chip clock tree
+that balanced the parser and deparser against the clock tree path would clock them 199 to
+228 ps early at SS, so they must be balanced against the arrival in the table above.
 
 .. list-table::
    :header-rows: 1
@@ -276,25 +279,22 @@ they must be balanced against the arrival in the table above.
      - Tile view, clock tree path (ps)
      - Tile registers, sign-off mean (ps)
    * - SS
-     - 223.4 to 267.1
-     - 189.2 to 272.7
-     - 254.7
+     - 249.4 to 278.8
+     - 193.8 to 276.6
+     - 246.3
    * - TT
-     - 187.4 to 219.9
-     - 151.5 to 217.5
-     - 197.4
+     - 211.2 to 234.7
+     - 153.8 to 214.6
+     - 186.6
    * - FF
-     - 168.5 to 197.2
-     - 132.0 to 189.0
-     - 168.4
+     - 190.9 to 211.6
+     - 132.0 to 182.3
+     - 155.1
 
-The view figures are rising edges from the views of top-route-6 and tile-route-4, and the
-tile's mean comes from the sign-off run of tile-route-4. Both tables of this section are
-release 1.0's; the view sessions of release 1.1 were not read for them. The sign-off run
-of release 1.1 (top-route-7) put the mean arrival of ``clk`` at 486.9 ps (SS), 391.9 ps
-(TT) and 341.7 ps (FF), against 460.2, 367.7 and 319.1 ps in release 1.0, and the tile's
-mean at 246.3 ps at SS (tile-route-5). A chip tree balanced to 1.0's arrival must be
-balanced again for 1.1.
+The view figures are rising edges from the committed views of top-route-8 and
+tile-route-5, and the tile's mean comes from the sign-off run of tile-route-5. Release 1.0
+read 223.4 to 267.1 ps (block) and 189.2 to 272.7 ps (tile) at SS, and a tile mean of
+254.7 ps (top-route-6, tile-route-4).
 
 Port budgets
 ------------
@@ -515,19 +515,20 @@ of the two levels add.
      - sign-off, tile-route-5
    * - Block
      - 1.8%
-     - 1.491% (10.4 mV)
-     - 1.665% (11.7 mV)
-     - sign-off, top-route-7
+     - 1.497% (10.5 mV)
+     - 1.660% (11.6 mV)
+     - sign-off, top-route-8
 
 Release 1.0 read 0.544% and 0.499% in the tile and 1.777% and 1.615% in the block. In the
-sign-off runs of 1.1 the block's worst VDD drop lies at tile 4's supply pins and its worst
+sign-off runs of 1.1 the block's worst VDD drop lies at a clock buffer of the spine
+(top-route-8; at tile 4's supply pins in top-route-7) and its worst
 VSS drop at a BIST register of the spine (``u_memory_bist.read_data[6]``), and the tile's
 at the S1 clock tree's buffers near its middle. The project's own map at
 1.25 times full load, with the tile fed where the block's M7 straps cross its pins, puts
-the tile at 0.52% (VDD) and 0.54% (VSS) against 0.75% and the block at 1.51% and 1.67%
+the tile at 0.52% (VDD) and 0.54% (VSS) against 0.75% and the block at 1.52% and 1.67%
 against 2.25%. Summed from the bump to a cell, the worst supply path runs to 1.67% (VSS,
-a top cell) against 3%, and to a tile cell 0.85% (own script, own-checks-11; release 1.0:
-1.76%).
+a top cell) against 3%, and to a tile cell 0.85% (own script, own-checks-13 on
+top-route-8; release 1.0: 1.76%).
 
 Power
 -----
@@ -543,25 +544,25 @@ Power is given at TT from testbench activity, with 2 mW for each active SRAM.
      - 32 blocks
      - Run
    * - Full load (random headers every cycle, all four tenants, a copy running)
-     - 150.1 mW
-     - 4.80 W
-     - own script, own-checks-11
+     - 150.2 mW
+     - 4.81 W
+     - own script, own-checks-13
    * - Quarter load (one packet every four cycles, one tenant updating)
-     - 41.6 mW
+     - 41.7 mW
      - 1.33 W
-     - own script, own-checks-11
+     - own script, own-checks-13
    * - Idle (no packets, no writes)
      - 8.8 mW
      - 0.28 W
-     - own script, own-checks-11
+     - own script, own-checks-13
    * - Whole testbench workload
-     - 152.2 mW
+     - 152.3 mW
      - 4.87 W
-     - sign-off, top-route-7
+     - sign-off, top-route-8
 
 At full load the eight tiles take 139.6 mW (16.8 to 18.6 mW each), the block's own
-standard cells 6.4 mW and the two SRAMs 4 mW, and the clock network (buffers, inverters and
-clock gates of both levels) 22.5 mW of the whole (own script, own-checks-11). In the
+standard cells 6.6 mW and the two SRAMs 4 mW, and the clock network (buffers, inverters and
+clock gates of both levels) 22.5 mW of the whole (own script, own-checks-13). In the
 sign-off figure each tile counts with 16.86 mW, the result of its own run (tile-route-5).
 Release 1.0 read 167.2 mW at full load (5.35 W for 32 blocks), 51.2 mW at quarter load and
 9.6 mW idle (signoff-clean-1), and 178.3 mW on the workload at sign-off (top-route-6).
