@@ -378,7 +378,10 @@ changed and moved cells' nets are routed again, and a second threshold swap on t
 extracted parasitics takes back the setup that a longer rerouted net cost (runs record
 tile-route-5). The top's ECO repairs setup to an 80 ps margin, so that the block keeps
 release 1.0's setup slack behind the header inputs' hold buffers (runs record
-top-route-7).
+top-route-7). At the top's hold margin of 5 ps the routed block kept +3.6 ps at FF,
+0.3 ps under release 1.0's +3.9 ps, with the worst paths on the top's own scan and SRAM
+paths; the margin is 10 ps since, which keeps +9.7 ps for 311 more hold buffers, 0.16 mW
+of sign-off power and 9.0 ps of setup slack (runs record top-route-8).
 
 Budgets
 -------
