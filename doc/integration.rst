@@ -10,11 +10,10 @@ each of its 16 packet pipelines. What is seen at the ports and registers is spec
 interface specification (Action pipeline interface). Every figure here names the run that
 made it (Runs).
 
-These notes are at release 1.1. Both levels pass the sign-off command, the tile in
-tile-route-5 and the block, on the tile's views, in top-route-7; a clean checkout of
-release 1.1 (d2f6c66) rebuilt both and repeated their figures (signoff-clean-2). The block
-of top-route-8 (the top's hold margin raised to 10 ps) has new timing views and the same
-outline, pins and abstract; its figures are in the README and the runs records. The outline,
+These notes are at release 1.1 (commit 32d89e0). Both levels pass the sign-off command, the
+tile in tile-route-5 and the block, on the tile's views, in top-route-8; a clean checkout
+of the release commit rebuilt both, with every view byte for byte, and repeated their
+figures (signoff-clean-3). The outline,
 pins and bump map are those of release 1.0. Sections that give release 1.0's figures say
 so. The remaining limits are listed under `Known limits`_.
 

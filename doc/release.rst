@@ -8,10 +8,10 @@ Release 1.1 is a drop-in replacement of release 1.0 with lower full-load power. 
 function and the locked testbench are those of 1.0; the tile's outline (118.8 x 59.4 um)
 and pin positions, and the block's outline, pins and bump map are unchanged. The tile's
 abstract differs from 1.0's only in its obstruction's rectangle, which follows the rows;
-the block's abstract is unchanged. Release 1.1 was landed at commit d2f6c66 (build
-inputs of ac21c6f). ``make signoff`` on a clean clone of that commit, with ``build/``
-linked to an empty folder and the lock judged, gave the verdicts below (runs record
-signoff-clean-2) and repeated every recorded figure.
+the block's abstract is unchanged. Release 1.1 is commit 32d89e0 (build inputs of
+6367446). ``make signoff`` on a clean clone of that commit, with ``build/`` linked to an
+empty folder and the lock judged, gave the verdicts below (runs record signoff-clean-3)
+and rebuilt every committed view of both levels byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -21,12 +21,15 @@ signoff-clean-2) and repeated every recorded figure.
      - Checks
    * - ``stage_tile``
      - SIGNOFF PASS
-     - 29 passed, ``lock`` and ``record`` among them (signoff-clean-2). Not applicable:
-       frozen, macros, antenna, levels, faults
+     - 29 passed in a plain run on the clean build, ``lock``, ``rebuilt`` and ``record`` among them (28 in the ``--record`` run, where ``record`` writes). Not applicable: frozen, macros, antenna, levels, faults
    * - ``action_pipeline``
      - SIGNOFF PASS
-     - 31 passed, ``lock``, ``rebuilt``, ``record`` and ``levels`` on the tile's pass among
-       them (signoff-clean-2). Not applicable: frozen, antenna, faults
+     - 31 passed in a plain run on the clean build, ``lock``, ``rebuilt`` 4 of 4, ``record`` and ``levels`` on the tile's pass among them (30 in the ``--record`` run). Not applicable: frozen, antenna, faults
+
+Release 1.1 was first landed at commit d2f6c66, which a clean run also rebuilt with SIGNOFF
+PASS on both levels (signoff-clean-2), but whose block kept a hold slack of +3.6 ps at FF,
+0.3 ps under 1.0's. Commit 6367446 raised the top's hold margin from 5 to 10 ps and changed
+nothing else (top-route-8).
 
 Changes against 1.0, each with its reason in the plan (section Power recovery):
 
@@ -42,6 +45,7 @@ Changes against 1.0, each with its reason in the plan (section Power recovery):
 - Top ECO: setup repaired to an 80 ps margin, threshold swaps kept on their wires, the
   router run only where a wire is missing; the BIST enable's driver is kept through
   placement, so that the mbist mode's case analysis finds ``bist_active``.
+- Top hold margin of 10 ps at the tree and at global routing (5 ps in 1.0 and d2f6c66).
 
 .. list-table::
    :header-rows: 1
@@ -56,28 +60,32 @@ Changes against 1.0, each with its reason in the plan (section Power recovery):
      - -16.1%
    * - Block sign-off power (workload)
      - 178.3 mW
-     - 152.15 mW
-     - -14.7%
+     - 152.31 mW
+     - -14.6%
    * - Block full load (own power script, TT)
      - 167.2 mW
-     - 150.08 mW
-     - -10.2%
+     - 150.24 mW
+     - -10.1%
    * - Tile setup at SS, hold at FF
      - +0.5 ps, +7.5 ps
      - +3.5 ps, +8.6 ps
      - +3.0 ps, +1.1 ps
    * - Block setup at SS, hold at FF
      - +72.3 ps, +3.9 ps
-     - +90.9 ps, +3.6 ps
-     - +18.6 ps, -0.3 ps
+     - +81.9 ps, +9.7 ps
+     - +9.6 ps, +5.8 ps
+   * - Flat setup at SS, hold at FF (own script)
+     - +0.5 ps, +4.2 ps
+     - +3.5 ps, +8.6 ps
+     - +3.0 ps, +4.4 ps
    * - Tile IR drop, VDD and VSS
      - 0.544%, 0.499%
      - 0.378%, 0.416%
      - -0.166, -0.083 points
    * - Block IR drop, VDD and VSS
      - 1.777%, 1.615%
-     - 1.491%, 1.665%
-     - -0.286, +0.050 points
+     - 1.497%, 1.660%
+     - -0.280, +0.045 points
    * - Tile clock pin slew at TT
      - 44.9 ps
      - 42.6 ps
@@ -86,19 +94,17 @@ Changes against 1.0, each with its reason in the plan (section Power recovery):
      - 254.7 ps
      - 246.3 ps
      - -8.4 ps
+   * - Block mean clock arrival at SS
+     - 460.2 ps
+     - 486.7 ps
+     - +26.5 ps
 
-The own scripts pass on the final files (own-checks-11): idle 5.9% and quarter load 27.7%
-of full load, flat setup +3.5 ps and hold +3.6 ps, insertion 549.8 ps and skew 91.9 ps
-across the hierarchy, SLVT 1.6%, bump to cell 1.67% at 1.25 times full load, scan shift
-and capture of all 16 chains, BIST and TAP on the netlist.
-
-Hold at the top (after d2f6c66): the block's hold slack at FF of +3.6 ps in d2f6c66 is
-0.3 ps below 1.0's. The next commit raises the top's hold margin from 5 to 10 ps
-(top-route-8): setup +81.9 ps at SS, hold +9.7 ps at FF, power 152.31 mW and IR drop
-1.50% VDD and 1.66% VSS at sign-off, with SIGNOFF PASS (31 checks) in a plain run on its
-committed views and figures. The flat hold slack (+3.6 ps
-against 1.0's +4.2 ps in own-checks-11) and the own power script have not been read on
-that top, and that commit has not had a clean run of its own. The README lists these.
+The own scripts pass on the final files of tile-route-5 and top-route-8 (own-checks-12
+and own-checks-13): idle 5.9% and quarter load 27.7% of full load, flat setup +3.5 ps and
+hold +8.6 ps in every mode, insertion 548.9 ps and skew 91.9 ps across the hierarchy,
+SLVT 1.6%, bump to cell 1.67% at 1.25 times full load, scan shift and capture of all 16
+chains, four-state, BIST and TAP on the netlist. A chip clock tree balanced to 1.0's block
+must be balanced again (integration notes, Clock arrival).
 
 Release 1.0
 -----------

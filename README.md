@@ -14,44 +14,42 @@ image loader with two 256 x 32 staging SRAMs, the drain tracker, memory BIST and
 
 Release 1.1 cuts the block's full-load power as a drop-in replacement of release 1.0
 (plan, section Power recovery): the function, the tile's outline and pins, and the block's
-outline, pins and bump map are those of 1.0. It was landed at commit d2f6c66 (build inputs
-of ac21c6f), and `make signoff` on a clean clone of that commit, with `build/` linked to an
-empty folder and the lock judged, gave **SIGNOFF PASS** on `stage_tile` (29 checks) and on
-`action_pipeline` (31 checks), with `lock`, `record` and `rebuilt` among them and
-`signoff/pending` empty (runs record signoff-clean-2). That run rebuilt the tile's views
-byte for byte and repeated every recorded figure of tile-route-5 and top-route-7.
+outline, pins and bump map are those of 1.0. It is commit 32d89e0 (build inputs of
+6367446). `make signoff` on a clean clone of that commit, with `build/` linked to an empty
+folder and the lock judged, run from start to end without a pull, gave **SIGNOFF PASS** on
+`stage_tile` and on `action_pipeline`, with `signoff/pending` empty (runs record
+signoff-clean-3). That run was made with `--record`, so its `record` check wrote the
+figures (they came out equal to the committed `runs/signoff.csv`) rather than compared
+them; plain sign-off runs on the same build, which compare, gave **SIGNOFF PASS** on both
+levels as well: `stage_tile` 29 checks and `action_pipeline` 31 checks, with `lock`, `rebuilt` 4 of 4, `record` and (at the top) `levels` among them. The run rebuilt the tile's abstract and three timing views
+byte for byte, and the top's abstract and three timing views likewise.
 
-Its block hold slack at FF (+3.6 ps) missed release 1.0's +3.9 ps. The commit that carries
-this text raises the top's hold margin from 5 to 10 ps and nothing else in the flow; on the
-same tile, its top (top-route-8) reads setup +81.9 ps at SS and hold +9.7 ps at FF at sign-off, with power 152.31 mW and IR drop
-1.50% VDD and 1.66% VSS. A plain sign-off run on the committed views and figures gives
-**SIGNOFF PASS** on `action_pipeline` (31 checks, `lock`, `rebuilt` 4 of 4, `record` 24 of 24
-and `levels` among them), on the tile of the clean run, which passed beside it. The clean run of this
-commit from start to end has not been made (see Open items).
+Release 1.1 was first landed at d2f6c66, whose block kept a hold slack of +3.6 ps at FF,
+0.3 ps under release 1.0's (signoff-clean-2); commit 6367446 raised the top's hold margin
+from 5 to 10 ps and changed nothing else in the flow (top-route-8). The figures below are
+those of the release commit: tile-route-5 for the tile, top-route-8 for the block, and the
+own scripts on both (own-checks-12 and own-checks-13).
 
 | Figure | Release 1.0 | Release 1.1 | Bar for 1.1 |
 |---|---|---|---|
 | Tile sign-off power (workload) | 20.09 mW | 16.86 mW (-16.1%) | at most 18.08 mW |
-| Block sign-off power (workload) | 178.3 mW | 152.15 mW (-14.7%) | at most 160.5 mW |
-| Block full load, own power script | 167.2 mW | 150.24 mW (-10.1%, top-route-8); 150.08 mW at d2f6c66 | at most 150.5 mW |
-| Idle, quarter load (own script) | 5.7%, 30.6% | 5.9%, 27.7% (top-route-8, own-checks-13) | 15%, 40% |
+| Block sign-off power (workload) | 178.3 mW | 152.31 mW (-14.6%) | at most 160.5 mW |
+| Block full load, own power script | 167.2 mW | 150.24 mW (-10.1%) | at most 150.5 mW |
+| Idle, quarter load (own script) | 5.7%, 30.6% | 5.9%, 27.7% | 15%, 40% |
 | Tile setup at SS / hold at FF (sign-off) | +0.5 / +7.5 ps | +3.5 / +8.6 ps | at least 1.0's |
-| Block setup at SS / hold at FF (sign-off) | +72.3 / +3.9 ps | +81.9 / +9.7 ps (top-route-8; d2f6c66: +90.9 / **+3.6 ps**) | at least 1.0's |
-| Flat timing, setup / hold (own script) | +0.5 / +4.2 ps | +3.5 / +8.6 ps, every mode (top-route-8, own-checks-12); d2f6c66: +3.5 / **+3.6 ps** | at least 1.0's |
-| Insertion, skew across the hierarchy (own script, SS) | 515.0, 81.0 ps | 548.9, 91.9 ps (top-route-8, own-checks-12) | 595, 100 ps |
+| Block setup at SS / hold at FF (sign-off) | +72.3 / +3.9 ps | +81.9 / +9.7 ps | at least 1.0's |
+| Flat timing, setup / hold (own script) | +0.5 / +4.2 ps | +3.5 / +8.6 ps, every mode | at least 1.0's |
+| Insertion, skew across the hierarchy (own script, SS) | 515.0, 81.0 ps | 548.9, 91.9 ps | 595, 100 ps |
 | SLVT share (own script) | 2.0% | 1.6% | 35% |
 | Tile IR drop, VDD / VSS (sign-off) | 0.544% / 0.499% | 0.378% / 0.416% | 0.6% |
-| Block IR drop, VDD / VSS (sign-off) | 1.777% / 1.615% | 1.497% / 1.660% (top-route-8; d2f6c66: 1.491% / 1.665%) | 1.8% |
-| Bump to cell at 1.25 times full load (own script) | 1.76% | 1.67% (VSS, top cells; top-route-8, own-checks-13) | 3% |
+| Block IR drop, VDD / VSS (sign-off) | 1.777% / 1.615% | 1.497% / 1.660% | 1.8% |
+| Bump to cell at 1.25 times full load (own script) | 1.76% | 1.67% (VSS, top cells) | 3% |
 
-At d2f6c66 the block's hold slack at FF was 0.3 ps short of release 1.0's at sign-off, and
-the flat hold slack 0.6 ps short (own-checks-11). Top-route-8 brings the block's to +9.7 ps;
-its flat hold reads +8.6 ps in every mode (own-checks-12; see Open items). Other
-figures in the table are those of d2f6c66 unless they name top-route-8. The tile's IR margin grew from 0.056 to
-0.184 points of its 0.6%; the block's VDD margin grew from 0.023 to 0.309 points, while its
-VSS margin shrank from 0.185 to 0.135 points, with the worst VSS drop now at a BIST
-register of the spine rather than at a tile. The release notes are in
-[doc/release.rst](doc/release.rst).
+Every power target is met, and no timing or IR bar of 1.0 is given away. The tile's IR
+margin grew from 0.056 to 0.184 points of its 0.6%; the block's VDD margin grew from 0.023
+to 0.303 points, while its VSS margin shrank from 0.185 to 0.140 points, with the worst VSS
+drop now at a BIST register of the spine rather than at a tile. The full load keeps
+0.26 mW under its bar. The release notes are in [doc/release.rst](doc/release.rst).
 
 ## Release 1.0
 
@@ -130,7 +128,7 @@ project's sign-off. Only `SIGNOFF PASS` counts as signed off.
 | `make tile-views`, `make top-gds`, `make top-abstract` | each level through clock tree, routing, ECO, final files, GDS and views |
 | `make views` | copies the built abstracts and timing views into `views/` |
 | `make manifest`, `make manifest-check` | records the sha256 of every hand-off view in `views/manifest.csv`, and checks the built views against it |
-| `make signoff` | both levels from the netlist to GDS, the sign-off command on both, the own scripts and the manifest check; about two and a half hours on 15 cores. `SIGNOFF_FLAGS=--release` or `--record` is passed to the sign-off command |
+| `make signoff` | both levels from the netlist to GDS, the sign-off command on both, the own scripts and the manifest check; the views of both levels came out 4.4 hours after the start on 15 cores (signoff-clean-3), 1.8 of them in the tile's detailed routing. `SIGNOFF_FLAGS=--release` or `--record` is passed to the sign-off command |
 | `make own-checks` | the project's own scripts in `signoff/scripts/` on the final netlists |
 | `make function` | the testbench of both levels through the sign-off tool |
 | `make model` | the protocol models (installs rumur if needed) |
@@ -145,9 +143,10 @@ committed files in `constraints/`, which select the mode (`func`, `shift`, `mbis
 The test command is `bash .ci/run`, which calls `make ci`: the sign-off tool's lock,
 design, bench, coverage (90% of lines and branches) and mutant checks for both levels, the
 tile flow through placement with its early constraint check and floorplan and placement
-checks, and the early check of the synthesized top. It passed (9 steps, about 13 minutes)
-on a fresh clone of commit 9103ac7 with `build/` linked to an empty folder and `HOME`
-empty; the commit that carries this sentence changes the README only.
+checks, and the early check of the synthesized top. It passed (9 steps, 24 minutes beside
+a full build of the clean run signoff-clean-3) on a fresh clone of commit 136bb50 with
+`build/` linked to an empty folder and `HOME` empty; the commits after it change the
+documents and run records only.
 
 ## Own scripts
 
@@ -181,33 +180,25 @@ on the hierarchical view, as the interface specification sets them.
 
 ## Open items and known weaknesses
 
-- The block's hold slack at FF: release 1.1 as landed at d2f6c66 kept +3.6 ps at sign-off
-  against release 1.0's +3.9 ps (top-route-7, repeated by signoff-clean-2). The commit that
-  carries this text raises the top's hold margin from 5 to 10 ps (second attempt,
-  top-route-8): +9.7 ps at sign-off, setup +81.9 ps, power 152.31 mW. A plain sign-off run on
-  the committed views gives SIGNOFF PASS (31 checks); this item is closed, and is kept
-  here for the record of the two attempts.
-- Flat hold (own script) was +3.6 ps against release 1.0's +4.2 ps at d2f6c66
-  (own-checks-11). On top-route-8 the `func` mode reads setup +3.5 ps at SS and hold
-  +8.6 ps at FF, the worst hold path now inside tile 1 (`container[11].alu.operand_b[1]`
-  to `s1_source_used[19]`, equal to the tile's own +8.6 ps); `mbist` reads the same and `shift` +9.7 ps,
-  so the flat target is met on top-route-8 (own-checks-12), as are insertion (548.9 ps),
-  skew (91.9 ps), SLVT (1.6%) and the scan-enable structure. The own power script's full
-  load on top-route-8 is 150.24 mW (150.08 at d2f6c66, bar 150.5 mW; the new top's 311 hold
-  buffers), quarter load 27.7%, idle 5.9%; the IR map (bump to cell 1.52% VDD and 1.67%
-  VSS), and the scan, four-state and BIST netlist runs pass on top-route-8 as well
-  (own-checks-13). This item is closed and kept for the record.
-- The clean run (signoff-clean-2) was made of d2f6c66, not of the commit that raises the
-  top's hold margin: that commit changes only the top's flow setting, its views and its
-  recorded figures, and its tile is the one that the clean run rebuilt, but it has not
-  itself been run from one commit from start to end.
-- The block's VSS drop is 1.665% against 1.8% at sign-off, its thinnest IR margin in 1.1
-  (1.615% in 1.0), at a BIST register of the spine; VDD fell to 1.491%.
+- The block's hold slack at FF: release 1.1 as first landed at d2f6c66 kept +3.6 ps at
+  sign-off against release 1.0's +3.9 ps (top-route-7, repeated by signoff-clean-2), and
+  its flat hold +3.6 ps against +4.2 ps (own-checks-11). The second attempt raised the
+  top's hold margin from 5 to 10 ps (top-route-8): +9.7 ps at sign-off, flat +8.6 ps in
+  every mode, setup +81.9 ps, power 152.31 mW, and every own script passes on it
+  (own-checks-12, own-checks-13). Closed, and kept here for the record of the two attempts.
+- The clean run of the release commit (signoff-clean-3) ran the own scripts after both
+  sign-off verdicts; they had not printed when this was committed. Their inputs (both
+  levels' final netlists, DEF and scan chain files byte for byte, and SPEF files that
+  differ only in their date line) are those that own-checks-12 and own-checks-13 read in
+  the working tree, and those are the figures given here.
+- The block's VSS drop is 1.660% against 1.8% at sign-off, its thinnest IR margin in 1.1
+  (1.615% in 1.0), at a BIST register of the spine; VDD fell to 1.497%.
 - The block's mean clock arrival rose by 27 ps at SS against 1.0 (integration notes, Clock
   arrival), so a chip tree balanced to 1.0 must be balanced again.
-- Surviving mutants, by reasoning rather than proof. Top draw 11 resets source bits that
-  are undefined after reset, and top draw 26 holds the stamping register's data clock gate
-  open (power only). Tile draw 91 inverts `hdr_out_drain_valid`: the mutant is in all
+- Surviving mutants, by reasoning rather than proof. Release 1.1's sign-off (signoff-clean-3) lists
+  three: top draw 11 resets source bits that are undefined after reset, top draw 29 (26 in
+  1.0) holds the stamping register's data clock gate open (power only), and tile draw 93
+  below. Release 1.0's tile draw 91, which no longer survives, inverted `hdr_out_drain_valid`: the mutant is in all
   eight tiles, so the inversions cancel before the drain tracker, and what is left is a
   run of false markers in the 22 cycles after tile 7 leaves reset, when no tenant can be
   draining, because the first epoch flip after a core reset comes at least 60 cycles later
