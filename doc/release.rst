@@ -100,7 +100,8 @@ Changes against 1.0, each with its reason in the plan (section Power recovery):
      - +26.5 ps
 
 The own scripts pass on the final files of tile-route-5 and top-route-8 (own-checks-12
-and own-checks-13): idle 5.9% and quarter load 27.7% of full load, flat setup +3.5 ps and
+and own-checks-13), and again in the clean clone of the release commit on its own build,
+with the same figures, followed by the manifest check (signoff-clean-3): idle 5.9% and quarter load 27.7% of full load, flat setup +3.5 ps and
 hold +8.6 ps in every mode, insertion 548.9 ps and skew 91.9 ps across the hierarchy,
 SLVT 1.6%, bump to cell 1.67% at 1.25 times full load, scan shift and capture of all 16
 chains, four-state, BIST and TAP on the netlist. A chip clock tree balanced to 1.0's block

@@ -28,7 +28,9 @@ Release 1.1 was first landed at d2f6c66, whose block kept a hold slack of +3.6 p
 0.3 ps under release 1.0's (signoff-clean-2); commit 6367446 raised the top's hold margin
 from 5 to 10 ps and changed nothing else in the flow (top-route-8). The figures below are
 those of the release commit: tile-route-5 for the tile, top-route-8 for the block, and the
-own scripts on both (own-checks-12 and own-checks-13).
+own scripts on both (own-checks-12 and own-checks-13). The own scripts and the manifest
+check, run again in the clean clone on its own build, pass with the same figures
+(signoff-clean-3).
 
 | Figure | Release 1.0 | Release 1.1 | Bar for 1.1 |
 |---|---|---|---|
@@ -128,7 +130,7 @@ project's sign-off. Only `SIGNOFF PASS` counts as signed off.
 | `make tile-views`, `make top-gds`, `make top-abstract` | each level through clock tree, routing, ECO, final files, GDS and views |
 | `make views` | copies the built abstracts and timing views into `views/` |
 | `make manifest`, `make manifest-check` | records the sha256 of every hand-off view in `views/manifest.csv`, and checks the built views against it |
-| `make signoff` | both levels from the netlist to GDS, the sign-off command on both, the own scripts and the manifest check; the views of both levels came out 4.4 hours after the start on 15 cores (signoff-clean-3), 1.8 of them in the tile's detailed routing. `SIGNOFF_FLAGS=--release` or `--record` is passed to the sign-off command |
+| `make signoff` | both levels from the netlist to GDS, the sign-off command on both, the own scripts and the manifest check; the views of both levels came out 4.4 hours after the start on 15 cores (signoff-clean-3), 1.8 of them in the tile's detailed routing, and the own scripts and manifest check took 53 minutes more (signoff-clean-3). `SIGNOFF_FLAGS=--release` or `--record` is passed to the sign-off command |
 | `make own-checks` | the project's own scripts in `signoff/scripts/` on the final netlists |
 | `make function` | the testbench of both levels through the sign-off tool |
 | `make model` | the protocol models (installs rumur if needed) |
@@ -186,11 +188,6 @@ on the hierarchical view, as the interface specification sets them.
   top's hold margin from 5 to 10 ps (top-route-8): +9.7 ps at sign-off, flat +8.6 ps in
   every mode, setup +81.9 ps, power 152.31 mW, and every own script passes on it
   (own-checks-12, own-checks-13). Closed, and kept here for the record of the two attempts.
-- The clean run of the release commit (signoff-clean-3) ran the own scripts after both
-  sign-off verdicts; they had not printed when this was committed. Their inputs (both
-  levels' final netlists, DEF and scan chain files byte for byte, and SPEF files that
-  differ only in their date line) are those that own-checks-12 and own-checks-13 read in
-  the working tree, and those are the figures given here.
 - The block's VSS drop is 1.660% against 1.8% at sign-off, its thinnest IR margin in 1.1
   (1.615% in 1.0), at a BIST register of the spine; VDD fell to 1.497%.
 - The block's mean clock arrival rose by 27 ps at SS against 1.0 (integration notes, Clock
