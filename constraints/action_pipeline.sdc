@@ -16,13 +16,13 @@ if {$mode eq "shift"} {
 create_clock -name clk -period $period [get_ports clk]
 
 # AXI clock
-# the generated clock sits on the buffer after the divide-by-two register, because one
-# on the register's own output stops the clock tree build. in shift the divider is
-# bypassed by the clock mux and the AXI registers run on clk.
+# clk passed by the clock unit's gate on every second cycle, so the clock is high for the
+# first half of each passed core cycle. it is defined on the buffer after the gate, ahead
+# of its tree. in shift the gate is open and the AXI registers run on clk.
 set axi_clock clk
 if {$mode ne "shift"} {
-  create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 \
-    [get_pins u_clock_unit.divider_buffer/Y]
+  create_generated_clock -name axi_clk -source [get_ports clk] -edges {1 2 5} \
+    [get_pins u_clock_unit.axi_buffer/Y]
   set axi_clock axi_clk
 }
 
@@ -44,7 +44,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
 
 # test controls
 if {$mode in {flow func mbist}} {
-  # test_mode is static and 0 in functional use: the divider drives the AXI clock,
+  # test_mode is static and 0 in functional use: the divider enables the AXI clock,
   # every clock gate follows its enable and the resets come from their synchronizers
   set_case_analysis 0 [get_ports test_mode]
 }
@@ -65,7 +65,7 @@ if {$mode in {func mbist}} {
   set_false_path -setup -through [get_pins -quiet u_tile*/scan_out*]
 }
 if {$mode eq "shift"} {
-  # test_mode is static and 1 during scan: the divider is bypassed and every clock gate
+  # test_mode is static and 1 during scan: every clock gate, the AXI clock's as well,
   # is open. scan_en stays free, so that shift and capture are both timed.
   set_case_analysis 1 [get_ports test_mode]
   # the TAP is held in reset during scan, because it is not in the chains
@@ -150,10 +150,10 @@ set_max_delay $period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # core and TCK crossings
-# the BIST start bit enters a two-stage synchronizer on the core side and the done bits
-# enter two on the TCK side. the SRAM select and the pass bits are held stable while
-# those cross. each crossing is bounded to one core period instead of being timed against
-# the unrelated clock, and has no hold check.
+# the BIST start bit enters a two-stage synchronizer on the core side, and the done and
+# pass bits enter two each on the TCK side. the SRAM select is held stable while start
+# crosses. each crossing is bounded to one core period instead of being timed against the
+# unrelated clock, and has no hold check.
 set tap_to_core [get_cells {u_tap.start* u_tap.select*}]
 set core_to_tap [get_cells {u_memory_bist.done* u_memory_bist.pass*}]
 set_max_delay 833 -ignore_clock_latency -from $tap_to_core -to [get_clocks clk]

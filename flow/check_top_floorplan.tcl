@@ -535,7 +535,7 @@ proc flop_clock {instance} {
     if {$driver eq ""} {
       return clk
     }
-    if {[$driver getName] eq "u_clock_unit.clock_mux"} {
+    if {[$driver getName] eq "u_clock_unit.axi_buffer"} {
       return axi_clk
     }
     set input [$driver findITerm A]

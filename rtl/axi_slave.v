@@ -62,7 +62,10 @@ module axi_slave (
         axi_reset <= reset_hold;
     end
 
-    wire closed = axi_reset | core_closed;
+    // A pulse that holds no AXI edge releases the synchronizer before these stages have
+    // acted, so the AXI logic counts as in reset until both have fallen.
+    wire resetting = reset_hold | axi_reset;
+    wire closed = resetting | core_closed;
 
     // handshakes
     wire aw_handshake = s_axi_awvalid & awready;
@@ -256,14 +259,17 @@ module axi_slave (
     end
 
     // ports
-    // The synchronizer output lowers ready and valid at once when
-    // s_axi_aresetn falls. It feeds no flip-flop here.
-    assign s_axi_awready = awready & reset_n_sync;
-    assign s_axi_wready = wready & reset_n_sync;
-    assign s_axi_arready = arready & reset_n_sync;
-    assign s_axi_bvalid = bvalid & reset_n_sync;
+    // The synchronizer output lowers ready and valid at once when s_axi_aresetn falls,
+    // and the plain stages keep them low until the registers behind them are cleared.
+    // The synchronizer output feeds no flip-flop here.
+    wire port_open = reset_n_sync & ~resetting;
+
+    assign s_axi_awready = awready & port_open;
+    assign s_axi_wready = wready & port_open;
+    assign s_axi_arready = arready & port_open;
+    assign s_axi_bvalid = bvalid & port_open;
     assign s_axi_bresp = {bresp_error, 1'b0};
-    assign s_axi_rvalid = rvalid & reset_n_sync;
+    assign s_axi_rvalid = rvalid & port_open;
     assign s_axi_rdata = rdata;
     assign s_axi_rresp = {rresp_error, 1'b0};
     assign update_irq = |(irq_status & irq_enable);

@@ -6,31 +6,26 @@ module clock_unit (
 );
 
     reg divided;
-    wire divided_buffered;
-    wire functional_mode;
+    wire gated;
 
     // divide by two, loaded high by the phase pulse
     always @(posedge clk) begin
         divided <= phase ? 1'b1 : ~divided;
     end
 
-    // the AXI clock is defined on this buffer's output, because a generated clock on the register itself stops the clock tree build.
-    BUFx2_ASAP7_75t_R divider_buffer (
-        .A(divided),
-        .Y(divided_buffered)
+    // The AXI clock is clk itself, let through on the cycles at whose end the divider
+    // rises, so that at a shared edge the AXI registers take the core registers' values
+    // from before that edge. test_mode opens the gate.
+    ICGx1_ASAP7_75t_R axi_gate (
+        .CLK(clk),
+        .ENA(~divided),
+        .SE(test_mode),
+        .GCLK(gated)
     );
 
-    // test mode bypass
-    INVx1_ASAP7_75t_R mode_inverter (
-        .A(test_mode),
-        .Y(functional_mode)
-    );
-
-    AO22x2_ASAP7_75t_R clock_mux (
-        .A1(clk),
-        .A2(test_mode),
-        .B1(divided_buffered),
-        .B2(functional_mode),
+    // the AXI clock is defined on this buffer's output, ahead of its tree
+    BUFx2_ASAP7_75t_R axi_buffer (
+        .A(gated),
         .Y(axi_clk)
     );
 

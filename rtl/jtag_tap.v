@@ -42,6 +42,7 @@ module jtag_tap (
     reg         select;
     reg         tdo_register;
     wire [1:0]  done_synced;
+    wire [1:0]  pass_synced;
     wire [3:0]  status;
 
     // controller
@@ -83,7 +84,8 @@ module jtag_tap (
         end
     end
 
-    always @(posedge tck or negedge trst_n) begin
+    // update stages latch on the falling edge in their Update state
+    always @(negedge tck or negedge trst_n) begin
         if (!trst_n) begin
             instruction <= IDCODE;
         end else if (state == TEST_LOGIC_RESET) begin
@@ -93,7 +95,9 @@ module jtag_tap (
         end
     end
 
-    // done crosses from the core clock. pass is stable only while done is 1, so it is taken with the synchronized done.
+    // done and pass cross from the core clock side by side. The core changes pass only
+    // two cycles away from any change of done, so an edge that samples done at 1 samples
+    // the run's pass, even after tck has been stopped.
     sync_bit done0_synchronizer (
         .clk(tck),
         .data_in(bist_done[0]),
@@ -106,7 +110,19 @@ module jtag_tap (
         .data_out(done_synced[1])
     );
 
-    assign status = {bist_pass[1] & done_synced[1], done_synced[1], bist_pass[0] & done_synced[0], done_synced[0]};
+    sync_bit pass0_synchronizer (
+        .clk(tck),
+        .data_in(bist_pass[0]),
+        .data_out(pass_synced[0])
+    );
+
+    sync_bit pass1_synchronizer (
+        .clk(tck),
+        .data_in(bist_pass[1]),
+        .data_out(pass_synced[1])
+    );
+
+    assign status = {pass_synced[1] & done_synced[1], done_synced[1], pass_synced[0] & done_synced[0], done_synced[0]};
 
     // data registers share one shift register, entered at the top bit of the selected length
     always @(posedge tck) begin
@@ -127,8 +143,8 @@ module jtag_tap (
         end
     end
 
-    // memory BIST control, written on the edge that leaves Update-DR
-    always @(posedge tck or negedge trst_n) begin
+    // memory BIST control
+    always @(negedge tck or negedge trst_n) begin
         if (!trst_n) begin
             start <= 1'b0;
             select <= 1'b0;

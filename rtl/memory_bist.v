@@ -22,7 +22,8 @@ module memory_bist (
     localparam [2:0] WAITING   = 3'd1;
     localparam [2:0] RUNNING   = 3'd2;
     localparam [2:0] DRAINING  = 3'd3;
-    localparam [2:0] REPORTING = 3'd4;
+    localparam [2:0] SETTLING  = 3'd4;
+    localparam [2:0] REPORTING = 3'd5;
 
     reg  [2:0]  state;
     reg         start_previous;
@@ -35,6 +36,7 @@ module memory_bist (
     reg         compare_expected;
     reg  [31:0] read_data;
     reg         failed;
+    reg  [1:0]  last_done;
     wire        start_synced;
     wire        accept;
     wire        descending;
@@ -84,8 +86,11 @@ module memory_bist (
                 end
                 DRAINING: begin
                     if (pipeline_empty) begin
-                        state <= REPORTING;
+                        state <= SETTLING;
                     end
+                end
+                SETTLING: begin
+                    state <= REPORTING;
                 end
                 default: begin
                     state <= IDLE;
@@ -178,12 +183,17 @@ module memory_bist (
         end
     end
 
-    // result, pass one cycle ahead of done
+    // result
+    // The TAP samples pass beside done through synchronizers of its own, so pass changes
+    // only while done has been 0 for two cycles, and done rises two cycles after it. A
+    // reset clears pass two cycles after done, and a start leaves it to the next result.
+    always @(posedge clk) begin
+        last_done <= done;
+    end
+
     always @(posedge clk) begin
         if (rst) begin
-            pass <= 2'b00;
-        end else if (accept) begin
-            pass[select_request] <= 1'b0;
+            pass <= pass & (done | last_done);
         end else if (state == DRAINING && pipeline_empty) begin
             pass[ram_sel] <= ~failed;
         end

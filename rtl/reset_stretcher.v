@@ -31,9 +31,10 @@ module reset_stretcher (
     always @(posedge clk)
         core_reset <= reset_stage | (count != HOLD_CYCLES);
 
-    // The AXI side closes its ready signals from reset_hold on, two core
-    // cycles before core_reset rises, so that no transfer is accepted in an
-    // AXI cycle in which the core is already in reset.
+    // The AXI side takes core_closed at its first edge after reset_hold rises
+    // and closes its ready signals there, at the latest at the edge at which
+    // core_reset rises, so that no transfer is accepted in an AXI cycle in
+    // which the core is already in reset.
     assign core_closed = reset_hold | core_reset;
 
 endmodule

@@ -110,9 +110,9 @@ from = ["u_memory_bist.done*"]
 reason = "BIST done bits, into two-stage synchronizers on tck"
 
 [[crossing]]
-scheme = "qualified"
+scheme = "synchroniser"
 from = ["u_memory_bist.pass*"]
-reason = "BIST pass bits, set a core cycle before done and held while done is 1, read on tck only together with the synchronized done"
+reason = "BIST pass bits, into two-stage synchronizers on tck beside those of done. The core changes pass only while done has been 0 for two core cycles and sets done two cycles after pass, so a tck edge that samples done at 1 samples the run's pass"
 
 [[allow]]
 what = "constant_output"
@@ -127,7 +127,7 @@ reason = "every access is 32 bits wide and address bits 1 and 0 are ignored (int
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "a lockup latch where a chain passes from AXI flops to core flops, open while the AXI clock is low, because in test mode the AXI flops are clocked through the clock unit's mux after the core flops"
+reason = "a lockup latch where a chain passes from AXI flops to core flops, open while the AXI clock is low, because in test mode the AXI flops are clocked through the clock unit's gate, on a tree of their own"
 
 [[inserted]]
 hold = { scan_en = 0, "u_tile*/scan_in*" = 0 }

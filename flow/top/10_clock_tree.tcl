@@ -78,10 +78,8 @@ foreach iterm [$clock_net getITerms] {
     lappend tiles $instance
   } elseif {[$master isBlock]} {
     lappend rams $iterm
-  } elseif {[$instance getName] eq "u_clock_unit.divided\$_SDFF_PP1_"} {
-    set divider_pin $iterm
-  } elseif {[$instance getName] eq "u_clock_unit.clock_mux"} {
-    set bypass_pin $iterm
+  } elseif {[$instance getName] eq "u_clock_unit.axi_gate"} {
+    set axi_gate_pin $iterm
   } elseif {[string match ICG* [$master getName]]} {
     lappend gate_pins $iterm
   } else {
@@ -212,10 +210,9 @@ for {set round 0} {$round < 40} {incr round} {
 # the spine's registers are clocked from a chain of buffers that starts at the west-most
 # tap, so that they share the trunk with the tiles up to there. the core register tree
 # and the two header register gates each hang on the link that brings their registers to
-# the tiles' pin arrival plus the tile's insertion delay. the clock divider is on an
-# earlier link by its own clock-to-output delay and the depth of the AXI tree, so that the
-# AXI registers land with the core registers, and the test mode bypass of the divider on
-# the link that does the same without the divider.
+# the tiles' pin arrival plus the tile's insertion delay. the AXI clock's gate is on an
+# earlier link by its own delay and the depth of the AXI tree, so that the AXI registers
+# land with the core registers, in test mode as well.
 set chain_master $::env(TOP_CLOCK_CHAIN_CELL)
 set chain_length $::env(TOP_CLOCK_CHAIN_LENGTH)
 set west_input [dict get $tap_inputs 0]
@@ -235,8 +232,7 @@ set gate_root [add_buffer clock_gate_root $chain_master $chain_x $channel_y [lin
 foreach iterm $gate_pins {
   $iterm connect $gate_root
 }
-$divider_pin connect [lindex $links end]
-$bypass_pin connect [lindex $links end]
+$axi_gate_pin connect [lindex $links end]
 
 # register trees
 # every net that clocks registers below the chain gets a tree of its own: the core
@@ -331,21 +327,18 @@ for {set round 0} {$round < 2} {incr round} {
     }
   }
   set gate_latency [expr {[mean $gated_times] - [arrival [pin_name $gate_pin]]}]
-  set axi_latency [expr {[mean [lmap pin [register_pins axi_clk] {arrival $pin}]] - [arrival [pin_name $divider_pin]]}]
-  set divider_delay [expr {[arrival u_clock_unit.divider_buffer/Y] - [arrival [pin_name $divider_pin]]}]
+  set axi_latency [expr {[mean [lmap pin [register_pins axi_clk] {arrival $pin}]] - [arrival [pin_name $axi_gate_pin]]}]
 
   set core_link [nearest_link [expr {$target - $core_latency}]]
   set gate_link [nearest_link [expr {$target - $gate_latency}]]
-  set divider_link [nearest_link [expr {$target - $axi_latency}]]
-  set bypass_link [nearest_link [expr {$target - $axi_latency + $divider_delay}]]
+  set axi_link [nearest_link [expr {$target - $axi_latency}]]
   move_to_link [list $core_pin] $core_link
   move_to_link [list $gate_pin] $gate_link
-  move_to_link [list $divider_pin] $divider_link
-  move_to_link [list $bypass_pin] $bypass_link
+  move_to_link [list $axi_gate_pin] $axi_link
 }
 
 # unused end of the chain
-set last_link [tcl::mathfunc::max $core_link $gate_link $divider_link $bypass_link]
+set last_link [tcl::mathfunc::max $core_link $gate_link $axi_link]
 for {set index [expr {[llength $links] - 1}]} {$index > $last_link} {incr index -1} {
   set net [lindex $links $index]
   foreach iterm [$net getITerms] {
@@ -411,9 +404,9 @@ stage_report $report
 set file [open $report a]
 puts $file [format "register target %.1f ps: tiles at %.1f ps plus %.1f ps inside, less the lead" $target \
   [mean [tile_arrivals]] $tile_insertion]
-puts $file [format "latencies below the chain: core %.1f, gated %.1f, AXI from the divider %.1f ps" \
+puts $file [format "latencies below the chain: core %.1f, gated %.1f, AXI from its gate %.1f ps" \
   $core_latency $gate_latency $axi_latency]
-puts $file "chain links used: core $core_link, gates $gate_link, divider $divider_link, bypass $bypass_link"
+puts $file "chain links used: core $core_link, gates $gate_link, AXI gate $axi_link"
 puts $file "tile tap pads: $pads"
 close $file
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 \

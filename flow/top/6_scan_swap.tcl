@@ -7,7 +7,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set test_clock [[$block findBTerm tck] getNet]
 
 # flops kept out of the chains
-# the clock unit's divider makes the AXI clock, a synchronizer must never take a chain
+# the clock unit's divider enables the AXI clock, a synchronizer must never take a chain
 # inside it, and the TAP runs on tck, which never shifts
 set kept_patterns {u_clock_unit.* *synchronizer.stage*}
 

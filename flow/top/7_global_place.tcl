@@ -8,13 +8,13 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # global placement
 # the buffers from synthesis are removed first, so that placement sees the logic and
 # repair buffers it again for the wires that it gave. the AXI clock is defined on the
-# divider's buffer, which must stay.
+# buffer after the clock unit's gate, which must stay.
 # the BIST's enable keeps its driver too, since the mbist mode's constraints set their
 # case on the driver of the net bist_active: with release 1.1's netlist, synthesis drove
 # it from a buffer, which the timing-driven placement removed as well, leaving the net
 # under its input's name. a dont_touch on the net alone did not keep it.
 set bist_driver [get_cells -of_objects [get_pins -of_objects [get_nets bist_active] -filter "direction == output"]]
-set_dont_touch [get_cells u_clock_unit.divider_buffer]
+set_dont_touch [get_cells u_clock_unit.axi_buffer]
 set_dont_touch $bist_driver
 remove_buffers
 global_placement -timing_driven -routability_driven -density $::env(TOP_PLACE_DENSITY)

@@ -9,7 +9,8 @@ set die_middle [expr {([$die yMin] + [$die yMax]) / 2}]
 
 # clock of a flop
 # the CLK net is followed back through buffers, inverters and clock gates. flops behind
-# the clock unit's mux are on the AXI clock, which in test mode is clk through that mux.
+# the clock unit's buffer are on the AXI clock, which in test mode is clk through the open
+# gate before it.
 proc clock_domain {instance} {
   set net [[$instance findITerm CLK] getNet]
   for {set depth 0} {$depth < 16} {incr depth} {
@@ -26,7 +27,7 @@ proc clock_domain {instance} {
       error "no driver on clock net [$net getName]"
     }
     set cell [$driver getInst]
-    if {[$cell getName] eq "u_clock_unit.clock_mux"} {
+    if {[$cell getName] eq "u_clock_unit.axi_buffer"} {
       return axi_clk
     }
     set master [[$cell getMaster] getName]

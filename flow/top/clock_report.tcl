@@ -33,8 +33,8 @@ proc mean {values} {
 
 # clock figures at the slow corner
 # tile registers are counted as the tile's clock pin plus the earliest and latest
-# arrival inside the tile from its view. the clock divider is a root of the AXI clock,
-# not a sink, and tck is left out.
+# arrival inside the tile from its view. the clock unit, which makes the AXI clock,
+# and tck are left out.
 proc clock_figures {file} {
   global tile_earliest tile_latest
   set groups [dict create]

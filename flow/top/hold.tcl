@@ -27,8 +27,7 @@ stage_report $report_dir/before.txt
 # so each of their registers that is clocked later than the mean needs buffers on its
 # input: about 500 endpoints, more than the default cap of a fifth of the instances.
 # a session in the shift mode (SIGNOFF_MODE) repairs that mode's hold on its own,
-# because there the AXI registers take the core clock through the test bypass, later than
-# the divided clock, and scan_en reached their SE pins 51 ps early at sign-off.
+# because scan_en reached the SE pins of the AXI registers 51 ps early at sign-off.
 # delay cells (TOP_HOLD_CELLS) that the platform's *xp* pattern keeps out of every other
 # repair are freed for hold repair alone
 set delay_cells [get_lib_cells -quiet $::env(TOP_HOLD_CELLS)]

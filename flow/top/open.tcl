@@ -8,8 +8,8 @@ set tile_views build/stage_tile
 # which serves both corners under the 10% derate of the constraints.
 source $platform/liberty_suppressions.tcl
 # a session after the clock tree loads one corner only (TOP_CORNER), because with both
-# loaded the AXI clock, divided from the core clock, takes the other corner's latency up
-# to its divider, which turns setup and hold of every AXI path into nonsense. the
+# loaded the AXI clock, generated from the core clock, takes the other corner's latency up
+# to its gate, which turns setup and hold of every AXI path into nonsense. the
 # typical corner (tt) is loaded only when named, for the typical timing view.
 set corners {ss SS slow ff FF fast}
 if {[info exists ::env(TOP_CORNER)]} {

@@ -5,8 +5,8 @@ set insertion_limit 595.0
 set skew_limit 100.0
 
 # clock generators
-# the divider is clocked from an early tap on purpose, so the flops that drive a generated
-# clock's source, through a few cells of logic, are left out
+# the registers that reach a generated clock's source through a few cells of logic make
+# that clock, and are left out
 set registers [dict create]
 foreach cell [all_registers -cells] {
   dict set registers [get_full_name $cell] 1
