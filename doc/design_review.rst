@@ -85,8 +85,9 @@ tenants without a slot, at 2, 3 and 4 tenant slots), where no output differed.
      - The divider loads from ``axi_phase`` and sits at the clock entry. It is then a port
        register about 400 ps early, or, if balanced, the AXI registers arrive 235 ps late.
      - serious
-     - ``axi_phase`` goes to an ordinary port register first, and the divider is clocked from
-       an early tap so that AXI registers land with the core registers.
+     - ``axi_phase`` goes to an ordinary port register first, and the divider enables a clock
+       gate that is clocked from an early link, so that AXI registers land with the core
+       registers.
      - sign-off port skew, and the insertion and skew script on flat timing (not run yet)
    * - R9
      - Tile sized at 52% of synthesized area. Scan swap and repair take the routed tile to 61
@@ -111,7 +112,8 @@ tenants without a slot, at 2, 3 and 4 tenant slots), where no output differed.
      - BIST done and pass cross to TCK through separate synchronizers, so a good SRAM can read
        as failed.
      - minor
-     - Only start and done are synchronized, and select and pass are held stable around them.
+     - done and pass cross through synchronizers side by side, and the core changes pass only
+       two core cycles away from a change of done. select is held stable around start.
      - ``test=bist``, and the BIST run on the final netlist (not run yet)
    * - R13
      - Reset synchronizer stages cannot be both asynchronously cleared and scanned with ASAP7
@@ -148,8 +150,8 @@ tenants without a slot, at 2, 3 and 4 tenant slots), where no output differed.
      - sign-off crossings (reset scheme) and ``test=core_reset``
    * - S3
      - No timing mode covers scan capture (``test_mode`` 1, ``scan_en`` 0). In capture the
-       AXI registers are clocked without the divider's delay, so an AXI-to-core hold path met
-       in ``func`` can fail in capture.
+       AXI registers take ``clk`` with the gate held open, so an AXI-to-core hold path met in
+       ``func`` can fail in capture.
      - serious
      - The ``shift`` mode holds only ``test_mode`` and leaves ``scan_en`` free, so shift and
        capture are timed together at SS and FF.

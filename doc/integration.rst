@@ -349,13 +349,13 @@ Resets
      - Rule at the port
    * - ``rst_n``
      - core
-     - Asserted asynchronously at any time and for any length. Headers sampled from the
-       70th rising edge of ``clk`` after it rises are accepted, provided that it rises at
-       least 100 ps away from a rising edge.
+     - Asserted asynchronously at any time and for any length. The first header, AXI
+       transfer and BIST start accepted after it are given in the interface specification
+       (Core reset, Memory BIST start).
    * - ``s_axi_aresetn``
      - AXI
-     - Asserted asynchronously. The ready signals rise no earlier than 4 AXI cycles after
-       it rises.
+     - Asserted asynchronously at any time and for any length. The first AXI transfer
+       accepted after it is given in the interface specification (AXI reset).
    * - ``trst_n``
      - TAP
      - Acts directly on the TAP. It must rise while ``tck`` is low and at least 10 ns
@@ -368,19 +368,18 @@ Resets).
 Host port
 ---------
 
-The AXI4-Lite port runs on ``axi_clk``, which is ``clk`` divided by two inside the block.
-The host drives ``axi_phase`` to 1 for the one core cycle that ends a core period before
-each rising edge of its own AXI clock, and the divider follows that phase. Every access is
-32 bits wide with all four strobes set. A program is loaded as follows (interface
-specification, Host interface and Program update).
+The AXI4-Lite port runs on ``axi_clk``, which the block makes from ``clk`` at half its rate
+and in phase with the host's AXI clock as ``axi_phase`` marks it (interface specification,
+AXI clock). Every access is 32 bits wide with all four strobes set. A program is loaded as
+follows (interface specification, Host interface and Program update).
 
 1. Write the tenant's 56 image words, 7 for each tile, into slot 0 (0x000 to 0x3FC) or
    slot 1 (0x400 to 0x7FC) at the words that the program layout gives.
 2. Write UPDATE (0x800) with the tenant and the slot. OKAY means that the update is
    queued and SLVERR that it was refused.
 3. Wait for ``update_irq`` with the tenant's bit set in IRQ_ENABLE (0x80C), or poll STATUS
-   (0x804) until the tenant's state is DONE. An update takes about 110 core cycles when no
-   other tenant is queued.
+   (0x804) until the tenant's state is DONE. The interface specification bounds the wait
+   (Program update).
 4. Clear the tenant's bit of IRQ_STATUS (0x808) by writing 1.
 
 Test
@@ -403,7 +402,7 @@ the 32,274 scan flip-flops (own scripts, signoff-clean-1, without delays).
    * - Signal
      - During scan
    * - ``test_mode``
-     - 1 (divider bypassed, clock gates open, resets from their ports)
+     - 1 (clock gates open, resets from their ports)
    * - ``trst_n``
      - 0 (the TAP and the TCK side of its synchronizers are not in the chains)
    * - ``clk``
@@ -449,14 +448,16 @@ The BIST runs March C- over one staging SRAM at the core clock, with ``test_mode
 
 1. Load MBIST_CTRL with ``start`` 0 and ``select`` naming the SRAM.
 2. Load MBIST_CTRL with ``start`` 1 and the same ``select``. The run waits until the loader
-   is idle and no update is queued.
-3. Load MBIST_STATUS and shift it out until ``done`` of the SRAM reads 1. A run takes
-   about 2,600 core cycles (2.2 us at 1.2 GHz). ``pass`` is valid whenever ``done`` is 1.
+   is idle and no update is queued. A start that reaches the core during a core reset is
+   dropped and must be written again (interface specification, Memory BIST start).
+3. Load MBIST_STATUS and shift it out until ``done`` of the SRAM reads 1, and take
+   ``pass`` from the same capture (interface specification, Test access port).
 4. Load MBIST_CTRL with ``start`` 0 before the next run.
 
 The run leaves the SRAM contents undefined. The host must rewrite the whole slot before an
 UPDATE names it, and host accesses to either slot answer SLVERR while the BIST waits or
-runs.
+runs. A core reset stops a run and clears MBIST_STATUS for both SRAMs (interface
+specification, Test access port).
 
 Supply
 ------
@@ -577,7 +578,7 @@ Known limits
   tile's, and the duplicates lie exactly on top of each other. DRC and LVS of top-route-6
   passed on this GDS.
 * The block's timing view has no arcs on the AXI ports (``s_axi_*``, ``update_irq``) and
-  on ``scan_in[2:0]``, whose registers run on the divided clock, nor on ``test_mode``,
+  on ``scan_in[2:0]``, whose registers run on the AXI clock, nor on ``test_mode``,
   which the views hold at 0. The AXI ports must be timed on the netlist with its SPEF and
   the hand-off constraints.
 * The setup arc of ``scan_en`` in the slow view asks for 1.93 ns, because its tree is

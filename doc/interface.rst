@@ -104,8 +104,7 @@ Top-level ports
    * - ``test_mode``
      - in
      - static
-     - 0 in functional use. 1 bypasses the clock divider, opens every clock gate and drives
-       every synchronized reset from its port.
+     - 0 in functional use, 1 in scan (see `Test mode`_).
    * - ``scan_en``
      - in
      - ``clk``
@@ -287,7 +286,7 @@ Registers
      - A memory BIST request is waiting or running
    * - 21
      - ``slot_stale[0]``
-     - Slot 0 was overwritten by memory BIST and has not been written by the host since
+     - Memory BIST of slot 0 was requested, and the host has not written the slot since
    * - 22
      - ``slot_stale[1]``
      - The same for slot 1
@@ -304,8 +303,9 @@ Registers
      - Meaning
    * - t = 0..3
      - ``done[t]``
-     - IRQ_STATUS: set when an update of tenant t completes, cleared by writing 1.
-       IRQ_ENABLE: enables the bit onto ``update_irq``.
+     - IRQ_STATUS: set when an update of tenant t completes, cleared by writing 1. It stays
+       0 for a tenant without a slot.
+       IRQ_ENABLE: enables the bit onto ``update_irq``. All four bits can be written.
    * - others
      - 
      - 0, ignored on write
@@ -334,18 +334,21 @@ slot. The update of tenant t runs as follows.
    stamped after the flip, valid or not, carries the drain marker of tenant t. Headers
    stamped before it use the old image in every tile and headers stamped after it use the
    new image in every tile.
-5. When the marker leaves tile 7, ``state[t]`` goes to DONE, and ``done[t]`` of
-   IRQ_STATUS is set.
+5. When the marker leaves tile 7, ``state[t]`` goes to DONE. ``done[t]`` of IRQ_STATUS is
+   set at the first rising edge of the AXI clock after that.
 
-From UPDATE to completion takes about 110 core cycles when no other tenant is queued. A
-host that polls STATUS must allow for queued tenants ahead of its own.
+An update takes at most 110 core cycles from the UPDATE's acceptance to DONE when no copy
+runs, no other tenant is queued, no host access to the slot waits and no earlier host
+request is still being served. A host that polls STATUS must allow for queued tenants ahead
+of its own.
 
 Collisions
 ~~~~~~~~~~
 
 The core acts on host requests one at a time, in the order in which the AXI port accepted
-them. A write and a read accepted in the same AXI cycle are served write first, so a read
-of the written address returns the new value.
+them. A write counts as accepted when both its address and its data have been accepted. A
+write and a read accepted in the same AXI cycle are served write first, so a read of the
+written address returns the new value.
 
 .. list-table::
    :header-rows: 1
@@ -366,8 +369,8 @@ of the written address returns the new value.
        cycle in which the start request arrives is still judged without it, and BIST then
        waits for that copy.
    * - UPDATE of a slot after memory BIST
-     - BIST sets ``slot_stale`` of the SRAM that it tests. UPDATE naming that slot answers
-       SLVERR until the host writes any word of the slot. The host must rewrite the whole
+     - UPDATE naming a slot whose ``slot_stale`` is 1 answers SLVERR until the host writes
+       any word of the slot (see `Memory BIST start`_). The host must rewrite the whole
        program.
    * - UPDATE while the tenant is QUEUED, COPYING or DRAINING
      - SLVERR, and nothing changes. This includes an UPDATE that is served in the same core
@@ -385,9 +388,13 @@ Memory BIST start
 ~~~~~~~~~~~~~~~~~
 
 A BIST start request (see `Test access port`_) sets ``bist_busy`` in the core cycle in which
-it arrives. BIST then waits until the loader is idle and no tenant is queued, and runs.
-Because UPDATE is refused meanwhile, the wait ends. Tenants that are draining do not hold
-it back.
+it arrives. BIST sets ``slot_stale`` of its SRAM when the start request arrives. It then
+waits until the loader is idle and no tenant is queued, and runs. Because UPDATE is refused
+meanwhile, the wait ends. Tenants that are draining do not hold it back.
+
+A start request that arrives while the core is in reset (until the 70th rising edge of
+``clk`` after ``rst_n`` rises) is dropped. The tester must then write ``start`` 0 and then 1
+again.
 
 Clocks
 ------
@@ -395,14 +402,19 @@ Clocks
 AXI clock
 ~~~~~~~~~
 
-The AXI clock of the block is ``clk`` divided by two in the block's clock unit. It is in
-phase with the host's AXI clock: the host drives ``axi_phase`` to 1 for exactly the core
-cycle that ends one core period before each rising edge of its AXI clock, that is,
-``axi_phase`` is sampled at 1 at the ``clk`` edge that comes one core period before each
-rising edge of the host's AXI clock, and at 0 at the other edges. The AXI ports are timed
-against that clock. After a change of phase the divider stretches one AXI period by a
-whole core cycle and is then in phase again. It makes no short pulse. Without ``axi_phase``
-pulses the divider runs free.
+The AXI clock of the block runs at 600 MHz. The clock unit makes it by gating ``clk`` with
+an integrated clock gate, which a divide-by-two register enables on every second core
+cycle. Each rising edge of the AXI clock is therefore a rising edge of ``clk``, and the AXI
+clock is high for the first half of that core cycle (25% duty). The AXI ports are timed
+against this clock.
+
+The AXI clock is in phase with the host's AXI clock. The host drives ``axi_phase`` so that
+it is sampled at 1 at the ``clk`` edge that comes one core period before each rising edge
+of the host's AXI clock, and at 0 at the other edges, and the divide-by-two register loads
+its phase from it. After a change of phase one AXI period is stretched by a whole core
+cycle, and the clock is then in phase again. No short pulse occurs. A change of phase is
+allowed only while no AXI transfer is outstanding and no valid signal is high. Without
+``axi_phase`` pulses the divide-by-two register runs free.
 
 Test clock
 ~~~~~~~~~~
@@ -430,40 +442,48 @@ at least 100 ps away from a rising edge of ``clk`` for that count to hold.
 power-up. The core reset returns every tenant to IDLE with epoch 0 and every image to NOP, cancels a
 queued or running copy and a waiting or running memory BIST, and clears ``bist_busy``.
 Neither ``done[t]`` nor ``update_irq`` is raised for a cancelled update. The staging SRAM
-contents and ``slot_stale`` survive a core reset, except that a BIST run that the reset
-cancels sets ``slot_stale`` of its SRAM.
+contents and ``slot_stale`` survive a core reset.
 
 The AXI port holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` at 0 while the
-core is in reset. A transfer that was accepted before the core reset and has not been
-answered is answered with SLVERR (and ``s_axi_rdata`` = 0). Such a write may or may not
-have taken effect. IRQ_STATUS and IRQ_ENABLE keep their values.
+core is in reset. They rise at the first rising edge of the AXI clock from the 70th rising
+edge of ``clk`` after ``rst_n`` rises, so a request that is valid at the next AXI edge is
+accepted. A transfer that was accepted before the core reset and has not been answered is
+answered with SLVERR (and ``s_axi_rdata`` = 0). Such a write may or may not have taken
+effect. A write of which only the address or only the data was accepted before the core
+reset is also answered SLVERR, and has no effect. IRQ_STATUS and IRQ_ENABLE keep their
+values.
 
 AXI reset (``s_axi_aresetn``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The AXI reset clears IRQ_STATUS and IRQ_ENABLE, drops every unanswered transfer (no
-response is given for it) and holds the ready signals at 0. It reaches IRQ_STATUS and
-IRQ_ENABLE through its synchronizer and two plain stages, so ``update_irq`` is undefined
-for the first four AXI cycles after ``s_axi_aresetn`` falls, and 0 from then on until a
-bit of IRQ_ENABLE and the same bit of IRQ_STATUS are set again. The core discards every host
-request that it has not yet served, and every response that it has not yet delivered,
-before the ready signals rise. A request that the core has already served stays done. An
-update completion that occurs while the AXI domain is in reset does not set IRQ_STATUS,
-although STATUS shows DONE. Copies, drains and memory BIST go on.
+``s_axi_aresetn`` may be asserted at any time, for any length. The AXI reset clears
+IRQ_STATUS and IRQ_ENABLE and drops every unanswered transfer (no response is given for
+it). It reaches IRQ_STATUS and IRQ_ENABLE through its synchronizer and two plain stages, so
+``update_irq`` is undefined for the first four AXI cycles after ``s_axi_aresetn`` falls,
+and 0 from then on until a bit of IRQ_ENABLE and the same bit of IRQ_STATUS are set again.
+The core discards every host request that it has not yet served, and every response that
+it has not yet delivered, before the ready signals rise. A request that the core has
+already served stays done. An update completion that occurs while the AXI domain is in
+reset does not set IRQ_STATUS, although STATUS shows DONE. Copies, drains and memory BIST go
+on.
 
-The ready signals are at 0 while ``s_axi_aresetn`` is low and rise no earlier than 4 AXI
-cycles after it rises. A request that is valid in the first AXI cycle after that is
+Every ready and valid output of the AXI port is at 0 from the fall of ``s_axi_aresetn``
+until the ready signals rise, even after a pulse that holds no AXI clock edge. The ready
+signals rise at the fifth rising edge of the AXI clock after ``s_axi_aresetn`` rises, if it
+rises at least 100 ps away from an AXI edge, so a request that is valid at the sixth is
 accepted.
 
 TAP reset (``trst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``trst_n`` low puts the TAP controller into Test-Logic-Reset at once, loads IDCODE into
-the instruction register and clears the BIST control register (so the start bit is 0). A
-BIST run in progress in the core goes on, and its result can be read after the TAP reset.
-``trst_n`` must rise while ``tck`` is low and at least 10 ns before the next rising edge of
-``tck``. The TAP then leaves Test-Logic-Reset on the first rising edge of ``tck`` with
-``tms`` at 0, which may be the first edge after ``trst_n`` rises.
+the instruction register, clears the BIST control register (so the start bit is 0) and
+drives ``tdo`` to 0. Test-Logic-Reset reached through ``tms`` also loads IDCODE and clears
+the BIST control register. A BIST run in progress in the core goes on, and its result can
+be read after the TAP reset. ``trst_n`` must rise while ``tck`` is low and at least 10 ns
+before the next rising edge of ``tck``. The TAP then leaves Test-Logic-Reset on the first
+rising edge of ``tck`` with ``tms`` at 0, which may be the first edge after ``trst_n``
+rises.
 
 Test access port
 ----------------
@@ -493,37 +513,42 @@ scan register.
      - MBIST_STATUS
      - 4
      - Bit 0 ``done[0]``, bit 1 ``pass[0]``, bit 2 ``done[1]``, bit 3 ``pass[1]``, as loaded at
-       Capture-DR. Update does nothing.
+       Capture-DR. ``pass`` reads 0 while ``done`` of the same SRAM reads 0. Update does
+       nothing.
    * - 4'b1111 and every other code
      - BYPASS
      - 1
      - Captures 0.
 
 Capture-IR loads 4'b0001. Data registers shift least significant bit first, from ``tdi``
-towards ``tdo``.
+towards ``tdo``. The instruction register is loaded, and MBIST_CTRL is written, on the
+falling edge of ``tck`` in Update-IR and Update-DR.
 
 A BIST run starts when ``start`` goes from 0 to 1 (Update-DR of MBIST_CTRL), with
 ``select`` naming the SRAM. ``select`` must not change while ``start`` is 1. To start
 another run, the tester writes ``start`` = 0 and then ``start`` = 1. At the start, the
-core clears ``done`` and ``pass`` of the selected SRAM. At the end it sets ``pass`` and then
-``done``, so ``pass`` is stable whenever ``done`` reads 1. A run takes about 2,600 core
-cycles. The test is March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0)
-over all 256 words, with all-zero and all-one data. It leaves the SRAM contents undefined.
+core clears ``done`` of the selected SRAM. At the end it sets ``pass`` and then ``done``, so
+``pass`` is stable whenever ``done`` reads 1. A run takes at most 2,600 core cycles from the
+start request when the run need not wait. The test is March C- (up w0; up r0 w1; up r1 w0;
+down r0 w1; down r1 w0; up r0) over all 256 words, with all-zero and all-one data. It
+leaves the SRAM contents undefined.
 
-The start bit travels from TCK to the core clock through a two-stage synchronizer, and the
-done bits from the core clock to TCK through two-stage synchronizers. ``select`` and the
-pass bits cross as held values.
+The start bit travels from TCK to the core clock through a two-stage synchronizer, and
+``select`` crosses as a held value. ``done`` and ``pass`` of each SRAM cross to TCK through
+two-stage synchronizers side by side. The core changes ``pass`` only while ``done`` of that
+SRAM has been 0 for at least two core cycles, and sets ``done`` two core cycles after
+``pass``, so a capture that reads ``done`` at 1 reads the run's ``pass``.
 
-A core reset during a run stops the run. ``done`` and ``pass`` of that SRAM then read 0.
+A core reset stops a run, and MBIST_STATUS then reads ``done`` and ``pass`` 0 for both
+SRAMs, as after power-up.
 
 Test mode
 ---------
 
-With ``test_mode`` at 1 the AXI clock is ``clk`` (the divider is bypassed), every clock
-gate is open, and the reset synchronizers pass ``rst_n`` and ``s_axi_aresetn`` straight
-through. The plain reset stages and the stretcher behind them are scan flip-flops.
-``trst_n`` must be held at 0 during scan shift. The TAP and the TCK side of its
-synchronizers are not in the scan chains.
+With ``test_mode`` at 1 every clock gate is open, so the AXI clock is ``clk``, and the reset
+synchronizers pass ``rst_n`` and ``s_axi_aresetn`` straight through. The plain reset stages
+and the stretcher behind them are scan flip-flops. ``trst_n`` must be held at 0 during scan
+shift. The TAP and the TCK side of its synchronizers are not in the scan chains.
 
 Stage tile
 ----------

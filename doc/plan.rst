@@ -112,26 +112,29 @@ Clocks and resets
      - top port at the north-west corner
      - 0.833 ns, 10 ns in scan shift
    * - ``axi_clk``
-     - ``clk`` divided by two in the top's clock unit
+     - ``clk`` gated on every second cycle in the top's clock unit
      - 1.667 ns
    * - ``tck``
      - top port, asynchronous
      - 40 ns
 
-The AXI clock comes from a divide-by-two register in the clock unit. ``axi_phase`` is
-captured by an ordinary port register with the other core-clock inputs, and the divider
-loads its phase from that register, so the divided clock is in phase with the host's AXI
-clock. A divider period can only stretch by whole core cycles, so no short pulse can occur.
-The divider is clocked from an early tap of the core tree, ahead of the core leaves by its
-own clock-to-output delay and the depth of the AXI tree, so that the AXI registers are
-clocked together with the core registers.
+The AXI clock is ``clk`` passed by an integrated clock gate in the clock unit, which a
+divide-by-two register opens on every second cycle. Each AXI edge is then an edge of
+``clk``, in simulation as in the chip, so at a shared edge the AXI registers take the core
+registers' values from before it. ``axi_phase`` is captured by an ordinary port register
+with the other core-clock inputs, and the divider loads its phase from that register, so
+the AXI clock is in phase with the host's. An AXI period can only stretch by whole core
+cycles, so no short pulse can occur. The gate is clocked from an early link of the spine's
+register chain, ahead of the core leaves by its own delay and the depth of the AXI tree, so
+that the AXI registers are clocked together with the core registers.
 
 The core and AXI clocks are synchronous, so the paths between them are timed. Their
 protocol respects the 2:1 ratio: an event raised on the core side is held until the AXI side
 acknowledges it, and a strobe from the AXI side is qualified by the phase so that the core
-acts on it once. ``tck`` crossings use two-stage synchronizers. Only the BIST start bit and
-the BIST done bits cross between TCK and the core clock. The SRAM select and the pass bits
-are held stable around them.
+acts on it once. ``tck`` crossings use two-stage synchronizers. The BIST start bit crosses
+from TCK to the core clock, with the SRAM select held stable around it, and the BIST done
+and pass bits cross from the core clock to TCK side by side, with ``pass`` changed only two
+core cycles away from a change of ``done``.
 
 Each domain has its own reset. ``rst_n`` and ``s_axi_aresetn`` are asserted
 asynchronously and released through two-stage synchronizers. Each synchronizer output then
@@ -163,23 +166,22 @@ Modes
    * - ``shift``
      - ``clk`` 10 ns
      - ``test_mode`` 1, ``trst_n`` 0. ``scan_en`` is left free, so that shift and capture
-       paths are both timed with the divider bypassed.
+       paths are both timed with the AXI clock's gate open.
    * - ``mbist``
      - ``clk`` 0.833 ns, ``axi_clk``, ``tck``
      - ``test_mode`` 0, ``scan_en`` 0, BIST select 1
 
-In scan capture the AXI registers are clocked by ``clk`` through the test mux, without the
-divider's delay, so their hold timing differs from functional mode. The ``shift`` mode
-covers capture as well because ``scan_en`` is not held in it.
+In scan capture the AXI registers are clocked by ``clk`` through the open gate, on the same
+tree as in functional mode. The ``shift`` mode covers capture as well because ``scan_en`` is
+not held in it.
 
 Test
 ----
 
 Every core and AXI flip-flop is scanned, except the clock divider and the reset and bit
 synchronizers. ASAP7 scan flip-flops (``SDFHx*``) have no reset, so the RTL resets
-synchronously except in those synchronizers. In test mode the divider is bypassed by a
-clock mux, every clock gate is held open, and each synchronized reset is driven from its
-port. The TAP and the TCK side of its synchronizers are left out of the chains and are
+synchronously except in those synchronizers. In test mode every clock gate, the AXI
+clock's among them, is held open, and each synchronized reset is driven from its port. The TAP and the TCK side of its synchronizers are left out of the chains and are
 tested through the TAP, and ``trst_n`` is held low during shift. Sixteen chains pass through
 the tiles in pipeline order, with a lockup latch where each chain leaves a tile. The chains
 are stitched after placement by the project's own script.
@@ -247,7 +249,7 @@ tiles on both sides of its channel. Taps that are reached early are delayed by s
 buffers until all tile pins agree within a buffer's delay. The trunk and the tile pins
 route on M6 and M7, whose resistance per micron is about a third below that of M4 and M5.
 The spine's registers hang on a chain of small buffers that starts at the westmost tap.
-Each register group (plain, gated, the divider and the test bypass of the divider) takes
+Each register group (plain, gated, and the AXI registers behind their gate) takes
 the link that lands its registers 30 ps before the tile pins' arrival plus the tile's own
 insertion delay, because the register trees come out about that much slower after
 routing. Every clock cell of both levels is SLVT once the tile's ECO has run, so that the
@@ -259,7 +261,7 @@ tile's own tree adds 180 to 240 ps. The limit of 595 ps on the insertion delay t
 leaves no room for a slower trunk or an RVT tree.
 
 Every OpenROAD session after the top's tree loads a single corner. With both corners loaded,
-OpenSTA gives the divided AXI clock the other corner's latency up to its divider, which
+OpenSTA gives the generated AXI clock the other corner's latency up to its gate, which
 corrupts setup and hold on every AXI path. Setup is therefore repaired in a session at SS
 and hold in a following session at FF, and the ECO stage adds a hold session in the shift
 mode.
@@ -525,8 +527,9 @@ Properties
      - A queued tenant is passed over by at most TENANTS - 1 other copies.
 
 The pipeline model also bounds each phase. The loader waits exactly STAGES cycles
-from the closing token to the flip, and a drain lasts exactly STAGES x DEPTH + 2
-cycles from the flip to completion. Either bound made one cycle shorter fails.
+from the closing token to the flip, counted from the edge at which stage 0 (tile 0)
+takes the token, and a drain lasts exactly STAGES x DEPTH + 2 cycles from the flip
+to completion. Either bound made one cycle shorter fails.
 For eight tiles of four registers this gives 8 and 34 cycles.
 
 Rules fixed by the models
@@ -550,14 +553,16 @@ follows them.
 4. A write with hop count 0 in a tile's bus register is written into the bank at
    the next edge. A header in S0 at that edge still selects the old value.
 5. The loader picks at the edge after the flip, round-robin from the tenant after
-   the one last served. Its writes enter the bus on consecutive edges from the
-   next one on, in ascending tile order, and the token follows the last write.
+   the one last served. Tile 0 takes its writes on consecutive edges from the
+   fourth edge after the pick, in ascending tile order, because an SRAM read takes
+   two cycles and the loader registers its output. The token follows the last
+   write.
 6. A stage's old image is retired when the marker leaves its last register, and
    the update completes when the marker leaves tile 7. The tiles need no state for
    this, and only the drain tracker acts.
 7. The drain tracker keeps one draining bit per tenant. Markers of two tenants can
    be in flight together in the message model, and the protocol holds there. In
-   the design they cannot, because flips are at least 66 cycles apart and a drain
+   the design they cannot, because flips are at least 69 cycles apart and a drain
    lasts 34. Two markers of one tenant are excluded by the refusal of UPDATE.
 8. After reset every epoch is 0, bank 0 holds the NOP image and bank 1 is free,
    the queue is empty, and the round-robin pointer stands at the last tenant, so
@@ -644,6 +649,9 @@ Limits of the models
   design, and the timing results above scale with that ratio.
 * Two stages stand for eight and two tenants for four, except in the queue run.
   A copy has one or two writes per stage instead of seven.
+* The loader sends its first write at the edge after the pick, so stage 0 takes
+  it three edges sooner than tile 0 does in the design (rule 5). Only the time
+  from the pick to the flip is shorter.
 * The AXI side is left out: the SLVERR response itself, STATUS, ``update_irq``,
   the 2:1 clock ratio and the phase qualification. The model allows an UPDATE in
   every core cycle, which is more than the port can give.
