@@ -25,7 +25,7 @@ foreach {corner process role} $corners {
     read_liberty -corner $corner $libraries/asap7sc7p5t_INVBUF_${flavor}_${process}_nldm_220122.lib.gz
     read_liberty -corner $corner $libraries/asap7sc7p5t_OA_${flavor}_${process}_nldm_211120.lib.gz
     read_liberty -corner $corner $libraries/asap7sc7p5t_SIMPLE_${flavor}_${process}_nldm_211120.lib.gz
-    read_liberty -corner $corner $libraries/asap7sc7p5t_SEQ_${flavor}_${process}_nldm_220123.lib
+    read_liberty -corner $corner build/liberty/asap7sc7p5t_SEQ_${flavor}_${process}_nldm_220123.lib
   }
   read_liberty -corner $corner $libraries/fakeram7_256x32.lib
   read_liberty -corner $corner $tile_views/stage_tile_$role.lib

@@ -68,7 +68,22 @@ TOP_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 
 TOP_TILE_VIEWS := build/stage_tile/stage_tile.lef build/stage_tile/stage_tile_slow.lib \
 	build/stage_tile/stage_tile_fast.lib
-TOP_SHARED := flow/top/open.tcl $(TOP_SDC) $(TOP_TILE_VIEWS)
+
+# sequential cells
+# the kit's clock gates put a condition on ENA and SE on one of their CLK to GCLK fall
+# arcs, and with it OpenSTA leaves the paths into registers behind a gate unchecked where
+# the gate is the clock's only way in: the AXI registers in the shift mode. the sign-off
+# command reads the arc without the condition, and so do the top's sessions and the own
+# scripts, from copies written here.
+SEQ_LIBERTY := $(foreach flavor,RVT LVT SLVT,$(foreach corner,SS TT FF, \
+	build/liberty/asap7sc7p5t_SEQ_$(flavor)_$(corner)_nldm_220123.lib))
+
+build/liberty/%.lib: $(TOP_PLATFORM)/lib/NLDM/%.lib
+	mkdir -p $(dir $@)
+	sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $< > $@.new
+	mv $@.new $@
+
+TOP_SHARED := flow/top/open.tcl $(TOP_SDC) $(TOP_TILE_VIEWS) $(SEQ_LIBERTY)
 
 .PHONY: top-synth top-floorplan top-taps top-power-grid top-pins top-scan-swap \
 	top-global-place top-place top-scan-chains top-clock-tree top-global-route \
@@ -83,7 +98,7 @@ top-synth:
 			clean_synth $(TOP_SYNTH) && \
 		cp $(TOP_SYNTH) $(TOP_BUILD)/1_synth.v'
 
-top-floorplan: top-synth tile-abstract
+top-floorplan: top-synth tile-abstract $(SEQ_LIBERTY)
 	STAGE_VARS="TOP_CHANNEL TOP_UTURN TOP_MACRO_HALO TOP_SPINE_UTILIZATION TOP_SPINE_MINIMUM TOP_GROWTH" \
 	$(TOP_STAGE) -o $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/2_floorplan \
 		flow/top/2_floorplan.tcl $(TOP_SHARED) $(TOP_BUILD)/1_synth.v

@@ -32,7 +32,7 @@ own-checks:
 	exit $$status
 
 # setup and hold of the flat block in every mode at both corners
-flat-timing:
+flat-timing: $(SEQ_LIBERTY)
 	mkdir -p $(SCRIPTS_BUILD)/flat_timing
 	status=0; \
 	for mode in func shift mbist; do \
@@ -46,7 +46,7 @@ flat-timing:
 	exit $$status
 
 # insertion delay and skew of the core clock over both levels
-clock-tree:
+clock-tree: $(SEQ_LIBERTY)
 	mkdir -p $(SCRIPTS_BUILD)/clock_tree
 	status=0; \
 	for corner in SS FF; do \
@@ -58,7 +58,7 @@ clock-tree:
 	exit $$status
 
 # proof of the functional modes' false path from the lockup latches
-scan-enable:
+scan-enable: $(SEQ_LIBERTY)
 	mkdir -p $(SCRIPTS_BUILD)
 	status=0; \
 	$(SCRIPTS_ENV) CORNER=TT REPORT=$(SCRIPTS_BUILD)/scan_enable.rpt $(SCRIPTS_STA) \
@@ -66,7 +66,7 @@ scan-enable:
 	$(SCRIPTS_SUMMARY) $(SCRIPTS_BUILD)/scan_enable.log; \
 	exit $$status
 
-vt-mix:
+vt-mix: $(SEQ_LIBERTY)
 	mkdir -p $(SCRIPTS_BUILD)
 	status=0; \
 	$(SCRIPTS_ENV) CORNER=TT $(SCRIPTS_STA) signoff/scripts/vt_mix.tcl \
@@ -90,7 +90,7 @@ $(POWER_BENCH): signoff/scripts/power/trace.vlt $(SCRIPTS_MODELS) $(TILE_NETLIST
 	$(SCRIPTS_VERILATOR) --trace-saif --trace-underscore --trace-max-width 1024 --top-module activity_trace -Mdir $(@D) -o $(@F) \
 		$^ > $(POWER_BUILD)/build.log 2>&1 || (tail -20 $(POWER_BUILD)/build.log; exit 1)
 
-power: $(POWER_BENCH)
+power: $(POWER_BENCH) $(SEQ_LIBERTY)
 	status=0; \
 	for run in idle quarter workload; do \
 		signoff/scripts/power/activity.sh $(POWER_BENCH) $$run $(POWER_BUILD)/$$run.saif || status=1; \
@@ -109,7 +109,7 @@ IR_BUILD := $(SCRIPTS_BUILD)/ir
 IR_OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads 2
 TILE_VIEWS ?= build/stage_tile
 
-ir-map:
+ir-map: $(SEQ_LIBERTY)
 	mkdir -p $(IR_BUILD)
 	rm -f $(IR_BUILD)/*.rpt $(IR_BUILD)/*.png
 	tile=$$(sed -n 's/^highest tile at full load: \([^ ]*\) .*/\1/p' $(POWER_BUILD)/power.rpt 2> /dev/null); \
