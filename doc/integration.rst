@@ -10,11 +10,10 @@ each of its 16 packet pipelines. What is seen at the ports and registers is spec
 interface specification (Action pipeline interface). Every figure here names the run that
 made it (Runs).
 
-These notes are at release 1.1 (commit 32d89e0). Both levels pass the sign-off command, the
-tile in tile-route-5 and the block, on the tile's views, in top-route-8; a clean checkout
-of the release commit rebuilt both, with every view byte for byte, and repeated their
-figures (signoff-clean-3). The outline,
-pins and bump map are those of release 1.0. Sections that give release 1.0's figures say
+These notes are at release 1.2. Both levels pass the sign-off command on its RTL, the tile
+with the layout of tile-route-5, rebuilt from an empty build folder with every view byte
+for byte, and the block, on the tile's views, in top-route-10 (signoff-repair-1). The
+outline, pins and bump map are those of release 1.0. Sections that give release 1.0's figures say
 so. The remaining limits are listed under `Known limits`_.
 
 Hand-off views
@@ -236,38 +235,37 @@ sessions that write the timing views. Sign-off drives ``clk`` through a BUFx4 an
      - Deparser window (ps)
      - ``axi_clk`` arrival (ps)
    * - SS
-     - 477.3
-     - 486.7
-     - 469.3 to 502.3
-     - 452.3 to 485.3
-     - 491.1
+     - 474.8
+     - 484.2
+     - 466.8 to 499.8
+     - 449.8 to 482.8
+     - 472.3
    * - TT
-     - 385.8
-     - 391.8
-     - 377.8 to 410.8
-     - 360.8 to 393.8
-     - 381.0
+     - 383.9
+     - 389.9
+     - 375.9 to 408.9
+     - 358.9 to 391.9
+     - 374.6
    * - FF
-     - 337.3
-     - 341.6
-     - 329.3 to 362.3
-     - 312.3 to 345.3
-     - 321.8
+     - 335.8
+     - 340.1
+     - 327.8 to 360.8
+     - 310.8 to 343.8
+     - 322.5
 
 Arrival, windows and ``axi_clk`` come from the timing view sessions on the final files of
-top-route-8, the sign-off column from the sign-off run of top-route-8. In that run the
-registers on the core-clock port paths lay within 8.3 ps (SS), 6.4 ps (TT) and 4.6 ps
-(FF) of the mean. Release 1.0 (top-route-6) read 460.2, 367.7 and 319.1 ps at sign-off
-and 450.8, 361.7 and 314.8 ps in the view sessions, so a chip tree balanced to 1.0's
-arrival must be balanced again for 1.1: the mean arrival at sign-off rose by 26.5 ps at
-SS, 24.1 ps at TT and 22.5 ps at FF.
+top-route-10, the sign-off column from the sign-off run of top-route-10 (runs record
+signoff-repair-1). Release 1.1 (top-route-8) read 486.7, 391.8 and 341.6 ps at sign-off,
+and release 1.0 (top-route-6) 460.2, 367.7 and 319.1 ps, so a chip tree balanced to 1.0's
+arrival must be balanced again: the mean arrival at sign-off is 24.0 ps later at SS,
+22.2 ps at TT and 21.0 ps at FF than in 1.0, and within 2.5 ps of 1.1's.
 
 Each timing view also states a clock tree path. The block's follows the arrival at the
-tiles' clock pins, which the final stage of top-route-8 put at 290.6 to 303.4 ps at SS with
+tiles' clock pins, which the final stage of top-route-10 put at 291.1 to 307.4 ps at SS with
 the BUFx4 driver and the 5% late derate (282.0 to 291.1 ps in release 1.0). It is not the
 arrival at the block's own registers, which is part of the view's arcs. A chip clock tree
-that balanced the parser and deparser against the clock tree path would clock them 199 to
-228 ps early at SS, so they must be balanced against the arrival in the table above.
+that balanced the parser and deparser against the clock tree path would clock them 192 to
+213 ps early at SS, so they must be balanced against the arrival in the table above.
 
 .. list-table::
    :header-rows: 1
@@ -278,19 +276,19 @@ that balanced the parser and deparser against the clock tree path would clock th
      - Tile view, clock tree path (ps)
      - Tile registers, sign-off mean (ps)
    * - SS
-     - 249.4 to 278.8
+     - 261.7 to 282.6
      - 193.8 to 276.6
      - 246.3
    * - TT
-     - 211.2 to 234.7
+     - 218.1 to 239.1
      - 153.8 to 214.6
      - 186.6
    * - FF
-     - 190.9 to 211.6
+     - 191.5 to 216.5
      - 132.0 to 182.3
      - 155.1
 
-The view figures are rising edges from the committed views of top-route-8 and
+The view figures are rising edges from the committed views of top-route-10 and
 tile-route-5, and the tile's mean comes from the sign-off run of tile-route-5. Release 1.0
 read 223.4 to 267.1 ps (block) and 189.2 to 272.7 ps (tile) at SS, and a tile mean of
 254.7 ps (top-route-6, tile-route-4).
@@ -510,25 +508,25 @@ of the two levels add.
      - Run
    * - Tile
      - 0.6%
-     - 0.378% (2.65 mV)
-     - 0.416% (2.91 mV)
-     - sign-off, tile-route-5
+     - 0.388% (2.71 mV)
+     - 0.422% (2.95 mV)
+     - sign-off, signoff-repair-1
    * - Block
      - 1.8%
-     - 1.497% (10.5 mV)
-     - 1.660% (11.6 mV)
-     - sign-off, top-route-8
+     - 1.585% (11.1 mV)
+     - 1.722% (12.1 mV)
+     - sign-off, top-route-10
 
-Release 1.0 read 0.544% and 0.499% in the tile and 1.777% and 1.615% in the block. In the
-sign-off runs of 1.1 the block's worst VDD drop lies at a clock buffer of the spine
-(top-route-8; at tile 4's supply pins in top-route-7) and its worst
-VSS drop at a BIST register of the spine (``u_memory_bist.read_data[6]``), and the tile's
-at the S1 clock tree's buffers near its middle. The project's own map at
-1.25 times full load, with the tile fed where the block's M7 straps cross its pins, puts
-the tile at 0.52% (VDD) and 0.54% (VSS) against 0.75% and the block at 1.52% and 1.67%
-against 2.25%. Summed from the bump to a cell, the worst supply path runs to 1.67% (VSS,
-a top cell) against 3%, and to a tile cell 0.85% (own script, own-checks-13 on
-top-route-8; release 1.0: 1.76%).
+Release 1.0 read 0.544% and 0.499% in the tile and 1.777% and 1.615% in the block, and
+release 1.1 0.378%, 0.416%, 1.497% and 1.660%. The tile's layout is 1.1's; its drop moved
+with the testbench's activity. In the sign-off run of 1.2 the block's worst drop on both
+rails lies at a drain tracker register of the spine (``u_drain_tracker.done[1]``), and the
+tile's at the S1 clock tree's buffers and registers near its middle. The project's own
+map at 1.25 times full load, with the tile fed where the block's M7 straps cross its pins,
+puts the tile at 0.54% (VDD) and 0.55% (VSS) against 0.75% and the block at 1.72% and 1.76%
+against 2.25%. Summed from the bump to a cell, the worst supply path runs to 1.76% (VSS, a
+top cell) against 3%, and to a tile cell 0.86% (own script, signoff-repair-1; release 1.0:
+1.76%).
 
 Power
 -----
@@ -544,28 +542,29 @@ Power is given at TT from testbench activity, with 2 mW for each active SRAM.
      - 32 blocks
      - Run
    * - Full load (random headers every cycle, all four tenants, a copy running)
-     - 150.2 mW
-     - 4.81 W
-     - own script, own-checks-13
+     - 152.8 mW
+     - 4.89 W
+     - own script, signoff-repair-1
    * - Quarter load (one packet every four cycles, one tenant updating)
-     - 41.7 mW
-     - 1.33 W
-     - own script, own-checks-13
+     - 42.1 mW
+     - 1.35 W
+     - own script, signoff-repair-1
    * - Idle (no packets, no writes)
-     - 8.8 mW
+     - 8.9 mW
      - 0.28 W
-     - own script, own-checks-13
+     - own script, signoff-repair-1
    * - Whole testbench workload
-     - 152.3 mW
-     - 4.87 W
-     - sign-off, top-route-8
+     - 151.4 mW
+     - 4.84 W
+     - sign-off, top-route-10
 
-At full load the eight tiles take 139.6 mW (16.8 to 18.6 mW each), the block's own
-standard cells 6.6 mW and the two SRAMs 4 mW, and the clock network (buffers, inverters and
-clock gates of both levels) 22.5 mW of the whole (own script, own-checks-13). In the
-sign-off figure each tile counts with 16.86 mW, the result of its own run (tile-route-5).
-Release 1.0 read 167.2 mW at full load (5.35 W for 32 blocks), 51.2 mW at quarter load and
-9.6 mW idle (signoff-clean-1), and 178.3 mW on the workload at sign-off (top-route-6).
+At full load the eight tiles take 142.2 mW (up to 18.6 mW each), the block's own standard
+cells 6.6 mW and the two SRAMs 4 mW, and the clock network (buffers, inverters and clock
+gates of both levels) 22.5 mW of the whole (own script, signoff-repair-1). In the sign-off
+figure each tile counts with 16.75 mW, the result of its own run. Release 1.1 read
+150.2 mW at full load on the same tile layout with the testbench of 1.1, and release 1.0
+167.2 mW (5.35 W for 32 blocks), 51.2 mW at quarter load and 9.6 mW idle
+(signoff-clean-1), and 178.3 mW on the workload at sign-off (top-route-6).
 
 Known limits
 ------------

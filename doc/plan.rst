@@ -465,7 +465,10 @@ RTL freeze
 Release 1.0's RTL was frozen at commit fb46cba. Release 1.1 changes the tile's RTL once,
 for power, at commit 04c67d2 (crossbar source flags and the one-hot image select, see
 Power recovery), with the reason from the power breakdown of release 1.0 and the review
-rows P1 to P4. A later RTL change needs a reason from a report, a review or a failing
+rows P1 to P4. Release 1.2 changes the top's RTL once, at commit 2515fa2 (the TAP's update
+edge, the AXI port's reset masking, the BIST pass crossing and the AXI clock gate), each
+change with a testbench check that failed before it. The tile's RTL is unchanged, so only
+the top was laid out again. A later RTL change needs a reason from a report, a review or a failing
 test, and then reruns both levels from synthesis.
 
 Model check of the program update

@@ -1,6 +1,59 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 repairs four defects of release 1.1 at the block's ports and changes nothing
+else in the function. The tile is that of 1.1, and the block's outline, pins, bump map and
+abstract are those of 1.0. Both levels give SIGNOFF PASS on the repaired RTL with the lock
+copied again (planned cells 25,000 a tile and 14,000 for the top), and every own script
+passes (runs record signoff-repair-1, in the working tree on a build that started empty).
+
+Changes:
+
+- TAP: MBIST_CTRL and the instruction register are written on the falling edge of
+  ``tck`` in Update-DR and Update-IR, so a start is taken while ``tck`` is stopped low.
+- AXI port: every ready and valid is held at 0 from the fall of ``s_axi_aresetn`` until
+  the plain reset stages behind the synchronizer have fallen, also after a pulse that holds
+  no AXI clock edge.
+- Memory BIST: ``pass`` crosses to ``tck`` through synchronizers beside those of ``done``,
+  and changes only two core cycles away from a change of ``done``; a start no longer
+  clears ``pass``.
+- Clock unit: the AXI clock is ``clk`` passed by an ICG on every second cycle, with a 25%
+  duty cycle, in place of the divider register's output and the test bypass mux. The
+  AXI registers take core values from before a shared edge in RTL simulation as in the
+  chip. The clock tree hangs the gate on its own link of the register chain.
+- Flow: the top's sessions and the own scripts read the sequential libraries without the
+  condition on one CLK-to-GCLK arc of the clock gates, as sign-off does.
+- Documents: the interface specification closes thirteen outcomes at the ports that it had
+  left open, and the plan's loader rule now matches the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Block setup at SS, hold at FF (sign-off)
+     - +81.9 ps, +9.7 ps
+     - +84.6 ps, +10.0 ps
+   * - Block power on the workload (sign-off)
+     - 152.31 mW
+     - 151.38 mW
+   * - Full load, idle, quarter load (own script)
+     - 150.24 mW, 5.9%, 27.7%
+     - 152.81 mW, 5.8%, 27.6%
+   * - Block IR drop, VDD and VSS (sign-off)
+     - 1.497%, 1.660%
+     - 1.585%, 1.722%
+   * - Mean arrival of ``clk`` at SS (sign-off)
+     - 486.7 ps
+     - 484.2 ps
+
+The full load reads 2.3 mW over release 1.1's bar of 150.5 mW with the same tile layout,
+because the testbench's workload changed (README, Open items).
+
 Release 1.1
 -----------
 

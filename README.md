@@ -10,6 +10,54 @@ image loader with two 256 x 32 staging SRAMs, the drain tracker, memory BIST and
 
 ![routed top](runs/action_pipeline_routed.png)
 
+## Release 1.2
+
+Release 1.2 repairs four defects of release 1.1 at the block's ports. MBIST_CTRL and the
+instruction register are written on the falling edge of `tck` in Update-DR and Update-IR,
+as IEEE 1149.1 requires, so a BIST start is taken while `tck` is stopped. An AXI reset
+pulse that holds no AXI clock edge now keeps every ready and valid at 0 until the readys
+rise. MBIST_STATUS no longer reads `done` 1 with `pass` 0 after a core reset, because
+`pass` crosses to `tck` beside `done` and changes only two core cycles away from it. The
+AXI clock is `clk` passed by a clock gate on every second cycle, so in simulation as in
+the chip the AXI registers take the core registers' values from before a shared edge
+(interface specification, AXI clock). Each repair has a check in the top-level testbench
+that failed on the RTL of release 1.1 and passes now (runs record bench-repair-1). The
+tile is that of release 1.1: its RTL and flow are unchanged, and its build from an empty
+folder gave its abstract and timing views byte for byte. The top was laid out again
+(top-route-10). The outline, pins and bump map are those of release 1.0.
+
+Both levels give **SIGNOFF PASS** on the repaired RTL with the lock copied again:
+`stage_tile` 29 checks and `action_pipeline` 31 checks, with `lock`, `rebuilt` 4 of 4,
+`record` and (at the top) `levels` among them, and `signoff/pending` is empty (runs record
+signoff-repair-1). The lock plans 25,000 cells a tile and 14,000 for the top, and the size
+check passes on both levels (22,840 and 3,761 cells after synthesis, at most 1.5 times the
+plan). Every own script passes on the same final files. These runs were made in the working
+tree of commit 37ad59c, whose build folder started empty on a new machine, stage by stage
+rather than as one `make signoff`; no clean clone of this release has been run yet.
+
+| Figure | Release 1.1 | Release 1.2 | Bar |
+|---|---|---|---|
+| Tile sign-off power (workload) | 16.86 mW | 16.75 mW | at most 18.08 mW |
+| Block sign-off power (workload) | 152.31 mW | 151.38 mW | at most 160.5 mW |
+| Block full load, own power script | 150.24 mW | 152.81 mW, **over the bar** | at most 150.5 mW |
+| Idle, quarter load (own script) | 5.9%, 27.7% | 5.8%, 27.6% | 15%, 40% |
+| Tile setup at SS / hold at FF (sign-off) | +3.5 / +8.6 ps | +3.5 / +8.6 ps | 0 |
+| Block setup at SS / hold at FF (sign-off) | +81.9 / +9.7 ps | +84.6 / +10.0 ps | 0 |
+| Flat timing, setup / hold (own script) | +3.5 / +8.6 ps | +3.5 / +8.6 ps, every mode | 0 |
+| Insertion, skew across the hierarchy (own script, SS) | 548.9, 91.9 ps | 547.9, 90.4 ps | 595, 100 ps |
+| Tile IR drop, VDD / VSS (sign-off) | 0.378% / 0.416% | 0.388% / 0.422% | 0.6% |
+| Block IR drop, VDD / VSS (sign-off) | 1.497% / 1.660% | 1.585% / 1.722% | 1.8% |
+| Bump to cell at 1.25 times full load (own script) | 1.67% | 1.76% (VSS, top cells) | 3% |
+
+The tile's layout is the same in both releases, so its power and the block's full load
+moved only with the testbench's activity. The workload run is 62 cycles longer on the
+repaired RTL, because host accesses now take the AXI timing of the chip, and in the
+full-load window of the own power script the tiles draw 142.2 mW against 139.6 mW, while
+the top's cells (6.6 mW) and the clock network (22.5 mW) are unchanged. How much of the
+2.6 mW comes from the new checks in the workload's setup and how much from the timing was
+not separated. The full load therefore misses release 1.1's bar of 150.5 mW by 2.3 mW, and
+no power recovery was attempted for 1.2 (Open items).
+
 ## Release 1.1
 
 Release 1.1 cuts the block's full-load power as a drop-in replacement of release 1.0
@@ -63,7 +111,7 @@ checks), from `make signoff` on a clean checkout with `build/` linked to an empt
 repeated, file for file, the layouts of tile-route-4 and top-route-6.
 
 The RTL of 1.0 was frozen at commit fb46cba; release 1.1 changes the tile's RTL once, at
-commit 04c67d2 (plan, section RTL freeze). What the chip team needs to place the block is
+commit 04c67d2, and release 1.2 the top's, at commit 2515fa2 (plan, section RTL freeze). What the chip team needs to place the block is
 in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
@@ -73,31 +121,30 @@ in [doc/integration.rst](doc/integration.rst).
 | Throughput | 1 packet per cycle | 1.0 | bench `test=workload` |
 | Latency | at most 45 cycles, 5 a tile | 34, 4 a tile | bench `test=workload` |
 | Core clock, tile | 0.833 ns, every mode, SS to FF, 5% OCV | setup +3.5 ps, hold +8.6 ps (sign-off) | tile-route-5 |
-| Core clock, top | 0.833 ns, every mode, SS to FF, 5% OCV | setup +81.9 ps, hold +9.7 ps, `shift` hold among them (sign-off, estimate) | top-route-8 |
-| Flat timing across the hierarchy | register to register, every mode | setup +3.5 ps at SS, hold +8.6 ps at FF | own script, own-checks-12 |
-| Insertion delay | at most 595 ps | 548.9 ps at SS, 385.1 ps at FF (flat) | own script, own-checks-12 |
-| Skew | at most 100 ps across the hierarchy | 91.9 ps at SS, 68.6 ps at FF (flat) | own script, own-checks-12 |
+| Core clock, top | 0.833 ns, every mode, SS to FF, 5% OCV | setup +84.6 ps, hold +10.0 ps, `shift` hold among them (sign-off, estimate) | top-route-10 |
+| Flat timing across the hierarchy | register to register, every mode | setup +3.5 ps at SS, hold +8.6 ps at FF | own script, signoff-repair-1 |
+| Insertion delay | at most 595 ps | 547.9 ps at SS, 384.5 ps at FF (flat) | own script, signoff-repair-1 |
+| Skew | at most 100 ps across the hierarchy | 90.4 ps at SS, 69.7 ps at FF (flat) | own script, signoff-repair-1 |
 | Tile outline | 2:1, 52%, at most 7,100 um2 | 118.8 x 59.4 um (7,057 um2), 55.7% after the ECO | tile-route-5 |
-| Block outline | at most 73,000 um2 | 552.96 x 130.95 um (72,410 um2) | top-route-8 |
-| Cells | tile about 25,000, top about 14,000, 214,000 in all | tile 22,840 synthesized (25,599 placed), top 3,745 (7,028 placed), 211,820 instances in all | tile-route-5, top-route-8 |
-| SLVT | at most 35% of instances | 1.6% of 211,820 (the clock trees) | own script, own-checks-12 |
-| Full-load power | at most 150.5 mW (release 1.1) | 150.24 mW at TT (estimate) | own script, own-checks-13 |
-| Idle power | at most 15% of full load | 5.9% (8.8 of 150.2 mW at TT, estimate) | own script, own-checks-13 |
-| Quarter-load power | at most 40% of full load | 27.7% (41.7 mW, estimate) | own script, own-checks-13 |
-| IR drop, tile | 0.6% at full load | 0.378% VDD, 0.416% VSS (sign-off) | tile-route-5 |
-| IR drop, top | 1.8% at full load | 1.497% VDD, 1.660% VSS (sign-off, estimate) | top-route-8 |
-| IR drop, bump to cell | 3% at 1.25 times full load | top cells 1.52% (VDD) and 1.67% (VSS), tile cells 0.77% and 0.85% at 1.25 times | own script, own-checks-13 |
-| Clock pin slew | 60 ps at TT | tile 42.6 ps, top 41.7 ps (sign-off) | tile-route-5, top-route-8 |
-| Data slew | 320 ps | tile 297.4 ps at SS, top 217.1 ps (sign-off) | tile-route-5, top-route-8 |
-| Scan | 16 chains through the tiles | all 16 shift (2,032 to 2,040 flops each) and capture (32,530 flops) | own script, own-checks-13 |
-| Memory BIST | both SRAMs pass March C-, a planted fault fails its SRAM only | both pass; each fault fails its own SRAM only | own script, own-checks-13 |
+| Block outline | at most 73,000 um2 | 552.96 x 130.95 um (72,410 um2) | top-route-10 |
+| Cells | tile about 25,000, top about 14,000, 214,000 in all | tile 22,840 synthesized (25,599 placed), top 3,761 (6,900 placed), 211,692 instances in all | tile-route-5, top-route-10 |
+| SLVT | at most 35% of instances | 1.6% of 211,692 (the clock trees) | own script, signoff-repair-1 |
+| Full-load power | at most 150.5 mW (release 1.1) | 152.81 mW at TT (estimate), **missed** | own script, signoff-repair-1 |
+| Idle power | at most 15% of full load | 5.8% (8.9 of 152.8 mW at TT, estimate) | own script, signoff-repair-1 |
+| Quarter-load power | at most 40% of full load | 27.6% (42.1 mW, estimate) | own script, signoff-repair-1 |
+| IR drop, tile | 0.6% at full load | 0.388% VDD, 0.422% VSS (sign-off) | signoff-repair-1 |
+| IR drop, top | 1.8% at full load | 1.585% VDD, 1.722% VSS (sign-off, estimate) | top-route-10 |
+| IR drop, bump to cell | 3% at 1.25 times full load | top cells 1.72% (VDD) and 1.76% (VSS), tile cells 0.79% and 0.86% at 1.25 times | own script, signoff-repair-1 |
+| Clock pin slew | 60 ps at TT | tile 42.6 ps, top 46.4 ps (sign-off) | tile-route-5, top-route-10 |
+| Data slew | 320 ps | tile 297.4 ps at SS, top 205.0 ps (sign-off) | tile-route-5, top-route-10 |
+| Scan | 16 chains through the tiles | all 16 shift (2,032 to 2,040 flops each) and capture (32,532 flops) | own script, signoff-repair-1 |
+| Memory BIST | both SRAMs pass March C-, a planted fault fails its SRAM only | both pass; each fault fails its own SRAM only | own script, signoff-repair-1 |
 
 Figures marked as estimates rest on the staging SRAM's typical-only view (derated by 10%
 for timing) or on its assumed 2 mW while enabled, and every figure of the top rests on the
-tile's abstract and timing views. Rows that name signoff-clean-1 are release 1.0's figures,
-read on that clean run's files (tile-route-4 and top-route-6); the own scripts of release
-1.1 ran on the final files of tile-route-5 and top-route-8 (own-checks-12 and
-own-checks-13). Records of the
+tile's abstract and timing views. The own scripts of release 1.2 ran on the final files
+of the tile (the layout of tile-route-5, rebuilt) and of top-route-10 (signoff-repair-1).
+Records of the
 runs are in [runs/runs.rst](runs/runs.rst), and the sign-off figures of the recorded runs in
 [runs/signoff.csv](runs/signoff.csv).
 
@@ -130,7 +177,7 @@ project's sign-off. Only `SIGNOFF PASS` counts as signed off.
 | `make tile-views`, `make top-gds`, `make top-abstract` | each level through clock tree, routing, ECO, final files, GDS and views |
 | `make views` | copies the built abstracts and timing views into `views/` |
 | `make manifest`, `make manifest-check` | records the sha256 of every hand-off view in `views/manifest.csv`, and checks the built views against it |
-| `make signoff` | both levels from the netlist to GDS, the sign-off command on both, the own scripts and the manifest check; the views of both levels came out 4.4 hours after the start on 15 cores (signoff-clean-3), 1.8 of them in the tile's detailed routing, and the own scripts and manifest check took 53 minutes more (signoff-clean-3). `SIGNOFF_FLAGS=--release` or `--record` is passed to the sign-off command |
+| `make signoff` | both levels from the netlist to GDS, the sign-off command on both, the own scripts and the manifest check; the views of both levels came out 4.4 hours after the start on 15 cores (signoff-clean-3, release 1.1), 1.8 of them in the tile's detailed routing, and the own scripts and manifest check took 53 minutes more. `SIGNOFF_FLAGS=--release` or `--record` is passed to the sign-off command |
 | `make own-checks` | the project's own scripts in `signoff/scripts/` on the final netlists |
 | `make function` | the testbench of both levels through the sign-off tool |
 | `make model` | the protocol models (installs rumur if needed) |
@@ -140,15 +187,16 @@ Every stage runs again only when the content of its inputs, script or settings c
 (`flow/stage.sh`), and its results repeat exactly at the pinned thread counts (4 for
 placement, 8 for the tree and routing). The constraints handed off with the views are the
 committed files in `constraints/`, which select the mode (`func`, `shift`, `mbist`) from
-`SIGNOFF_MODE`.
+`SIGNOFF_MODE`. The top's sessions and the own scripts read the kit's sequential cell
+libraries through copies under `build/liberty`, from which `flow/top/top.mk` removes the
+condition on one CLK-to-GCLK arc of each clock gate, because OpenSTA left the registers
+behind the AXI clock's gate unchecked in the shift mode with it. The sign-off command reads
+these libraries the same way.
 
 The test command is `bash .ci/run`, which calls `make ci`: the sign-off tool's lock,
 design, bench, coverage (90% of lines and branches) and mutant checks for both levels, the
 tile flow through placement with its early constraint check and floorplan and placement
-checks, and the early check of the synthesized top. It passed (9 steps, 24 minutes beside
-a full build of the clean run signoff-clean-3) on a fresh clone of commit 136bb50 with
-`build/` linked to an empty folder and `HOME` empty; the commits after it change the
-documents and run records only.
+checks, and the early check of the synthesized top.
 
 ## Own scripts
 
@@ -156,8 +204,8 @@ These cover what the sign-off command does not measure (`make own-checks`). Each
 PASS or FAIL, fails on a missing input, and was seen to fail once on a bad input (runs
 records own-check-probes and own-check-probes-2).
 
-Release 1.1's results are in runs records own-checks-12 and own-checks-13 (top-route-8),
-where every script printed PASS; the column below gives release 1.0's.
+Release 1.2's results are in runs record signoff-repair-1 (top-route-10), where every script
+printed PASS; the column below gives release 1.0's.
 
 | Script | Checks | Result on signoff-clean-1 (release 1.0) |
 |---|---|---|
@@ -182,37 +230,40 @@ on the hierarchical view, as the interface specification sets them.
 
 ## Open items and known weaknesses
 
-- The block's hold slack at FF: release 1.1 as first landed at d2f6c66 kept +3.6 ps at
-  sign-off against release 1.0's +3.9 ps (top-route-7, repeated by signoff-clean-2), and
-  its flat hold +3.6 ps against +4.2 ps (own-checks-11). The second attempt raised the
-  top's hold margin from 5 to 10 ps (top-route-8): +9.7 ps at sign-off, flat +8.6 ps in
-  every mode, setup +81.9 ps, power 152.31 mW, and every own script passes on it
-  (own-checks-12, own-checks-13). Closed, and kept here for the record of the two attempts.
-- The block's VSS drop is 1.660% against 1.8% at sign-off, its thinnest IR margin in 1.1
-  (1.615% in 1.0), at a BIST register of the spine; VDD fell to 1.497%.
-- The block's mean clock arrival rose by 27 ps at SS against 1.0 (integration notes, Clock
-  arrival), so a chip tree balanced to 1.0 must be balanced again.
-- Surviving mutants, by reasoning rather than proof. Release 1.1's sign-off (signoff-clean-3) lists
-  three: top draw 11 resets source bits that are undefined after reset, top draw 29 (26 in
-  1.0) holds the stamping register's data clock gate open (power only), and tile draw 93
-  below. Release 1.0's tile draw 91, which no longer survives, inverted `hdr_out_drain_valid`: the mutant is in all
-  eight tiles, so the inversions cancel before the drain tracker, and what is left is a
-  run of false markers in the 22 cycles after tile 7 leaves reset, when no tenant can be
-  draining, because the first epoch flip after a core reset comes at least 60 cycles later
-  (67 in `test=core_reset`). Tile draw 93 lets the first edge of a tile reset copy the S0
-  drain bit into S1, and that edge also clears S0 while S2 is held clear, so the next edge
-  overwrites the copy before anything samples it, because the reset stretcher keeps the
-  core reset high for at least 65 cycles. The tile's own bench is an extra bench and does
-  not count at a release; the main bench alone reaches the mutant and coverage bars of
-  both levels.
+- Full-load power: the own power script reads 152.81 mW at TT on release 1.2, 2.3 mW over
+  release 1.1's bar of 150.5 mW (150.24 mW in 1.1). The tile's layout is unchanged and the
+  top's cells and clock network draw what they did; the tiles draw 2.6 mW more in the
+  full-load window of the changed testbench, whose workload now runs 62 cycles longer. No
+  recovery was attempted, and the split of the rise between the new checks and the new AXI
+  timing was not measured.
+- The block's VSS drop is 1.722% against 1.8% at sign-off, its thinnest margin (1.660% in
+  1.1, 1.615% in 1.0), at `u_drain_tracker.done[1]` in the spine; VDD reads 1.585%.
+- The block's mean clock arrival at sign-off is 484.2 ps at SS, 24.0 ps later than in
+  release 1.0 and 2.5 ps earlier than in 1.1 (integration notes, Clock arrival), so a chip
+  tree balanced to 1.0 must be balanced again.
+- Release 1.2 was signed off in the working tree on a build that started empty, stage by
+  stage; a clean clone of its commit has not been run through `make signoff`.
+- Surviving mutants, by reasoning rather than proof. The sign-off of release 1.2 lists
+  three, the same as 1.1's: top draw 11 resets source bits that are undefined after
+  reset, top draw 29 holds the stamping register's data clock gate open (power only), and
+  tile draw 93. Tile draw 93 lets the first edge of a tile reset copy the S0 drain bit into
+  S1, and that edge also clears S0 while S2 is held clear, so the next edge overwrites the
+  copy before anything samples it, because the reset stretcher keeps the core reset high
+  for at least 65 cycles. The tile's own bench is an extra bench and does not count at a
+  release; the main bench alone reaches the mutant and coverage bars of both levels.
+- Gaps in the checks of the repair (runs record bench-repair-1): `bist_busy` after a start
+  with `tck` stopped is read once, 0.5 us after the update, not to a core-cycle bound; a
+  write or read response at a shared edge has no exact check of its own, only the ready
+  and interrupt timing; captures around the start of a new run cannot fall inside the
+  synchronizer window, because the instruction must change between MBIST_CTRL and
+  MBIST_STATUS; and the testbench's TAP model treats MBIST_CTRL as unknown after
+  Test-Logic-Reset reached through `tms`, which the specification now defines as cleared.
+  The instruction register's falling-edge load is not observable at the ports and has no
+  check.
 - The tile's routed ECO reroutes every net of a new, larger or moved cell, and the nets
   that the router cut over their own pins (`unroute_split_pins`); a rerouted net can come
   out longer, which a second threshold swap on the extracted parasitics takes back
   (tile-route-5).
-- The flow mode's hold check of `scan_en` into the AXI registers, which sit on the divided
-  clock there, reads up to -4.6 ps at SS in the top's final report. No sign-off mode has
-  that path: `func` and `mbist` hold `scan_en` at 0, and `shift` clocks the AXI registers
-  from `clk`, where it is met.
 - The `flow` mode of both levels' constraints relaxes `test_mode` and `scan_en` (a
   multicycle of 12 core periods, hold at the launch edge) for the flow's repair only. No
   sign-off mode uses it: the shift mode times every path from both ports in one 10 ns scan
@@ -222,6 +273,3 @@ on the hierarchical view, as the interface specification sets them.
 - The capture and BIST benches repeat the shift bench's port list of the block, and the
   capture bench's chain reader repeats the one of `scan_chains.tcl`. The `duplicates`
   tool found them, and they were left as they are.
-- Locked planned sizes: the sign-off limits plan 50,000 cells a tile and 28,000 for the
-  top, twice the requirements' 25,000 and 14,000. Nothing fails on them, so no row is
-  pending.
