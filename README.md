@@ -196,7 +196,9 @@ these libraries the same way.
 The test command is `bash .ci/run`, which calls `make ci`: the sign-off tool's lock,
 design, bench, coverage (90% of lines and branches) and mutant checks for both levels, the
 tile flow through placement with its early constraint check and floorplan and placement
-checks, and the early check of the synthesized top.
+checks, and the early check of the synthesized top. It passed (9 steps, 0 failed, 19
+minutes) on a fresh clone of commit 88555ba with `build/` linked to an empty folder and
+`HOME` empty; the commit after it adds this sentence only.
 
 ## Own scripts
 
