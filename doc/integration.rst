@@ -562,7 +562,8 @@ At full load the eight tiles take 142.2 mW (up to 18.6 mW each), the block's own
 cells 6.6 mW and the two SRAMs 4 mW, and the clock network (buffers, inverters and clock
 gates of both levels) 22.5 mW of the whole (own script, signoff-repair-1). In the sign-off
 figure each tile counts with 16.75 mW, the result of its own run. Release 1.1 read
-150.2 mW at full load on the same tile layout with the testbench of 1.1, and release 1.0
+150.2 mW at full load on the same tile layout, with host accesses one AXI cycle early in
+simulation, and release 1.0
 167.2 mW (5.35 W for 32 blocks), 51.2 mW at quarter load and 9.6 mW idle
 (signoff-clean-1), and 178.3 mW on the workload at sign-off (top-route-6).
 

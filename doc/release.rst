@@ -52,7 +52,8 @@ Changes:
      - 484.2 ps
 
 The full load reads 2.3 mW over release 1.1's bar of 150.5 mW with the same tile layout,
-because the testbench's workload changed (README, Open items).
+because the workload runs on the chip's AXI timing now; release 1.1's testbench on the
+repaired netlists reads the same figure (README, Open items).
 
 Release 1.1
 -----------

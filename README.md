@@ -50,13 +50,13 @@ rather than as one `make signoff`; no clean clone of this release has been run y
 | Bump to cell at 1.25 times full load (own script) | 1.67% | 1.76% (VSS, top cells) | 3% |
 
 The tile's layout is the same in both releases, so its power and the block's full load
-moved only with the testbench's activity. The workload run is 62 cycles longer on the
-repaired RTL, because host accesses now take the AXI timing of the chip, and in the
-full-load window of the own power script the tiles draw 142.2 mW against 139.6 mW, while
-the top's cells (6.6 mW) and the clock network (22.5 mW) are unchanged. How much of the
-2.6 mW comes from the new checks in the workload's setup and how much from the timing was
-not separated. The full load therefore misses release 1.1's bar of 150.5 mW by 2.3 mW, and
-no power recovery was attempted for 1.2 (Open items).
+moved only with the simulated activity. On the repaired netlists host accesses take the
+AXI timing of the chip, the workload run is 62 cycles longer, and in the full-load window
+of the own power script the tiles draw 142.2 mW against 139.6 mW, while the top's cells
+(6.6 mW) and the clock network (22.5 mW) are unchanged. Release 1.1's testbench on the
+repaired netlists gives the same 152.81 mW, so the rise comes from the repaired timing and
+not from the new checks. The full load therefore misses release 1.1's bar of 150.5 mW by
+2.3 mW, and no power recovery was attempted for 1.2 (Open items).
 
 ## Release 1.1
 
@@ -198,7 +198,7 @@ design, bench, coverage (90% of lines and branches) and mutant checks for both l
 tile flow through placement with its early constraint check and floorplan and placement
 checks, and the early check of the synthesized top. It passed (9 steps, 0 failed, 19
 minutes) on a fresh clone of commit 88555ba with `build/` linked to an empty folder and
-`HOME` empty; the commit after it adds this sentence only.
+`HOME` empty; the commits after it change documents and run records only.
 
 ## Own scripts
 
@@ -235,9 +235,9 @@ on the hierarchical view, as the interface specification sets them.
 - Full-load power: the own power script reads 152.81 mW at TT on release 1.2, 2.3 mW over
   release 1.1's bar of 150.5 mW (150.24 mW in 1.1). The tile's layout is unchanged and the
   top's cells and clock network draw what they did; the tiles draw 2.6 mW more in the
-  full-load window of the changed testbench, whose workload now runs 62 cycles longer. No
-  recovery was attempted, and the split of the rise between the new checks and the new AXI
-  timing was not measured.
+  full-load window, whose workload now runs 62 cycles longer because host accesses take
+  the chip's AXI timing. Release 1.1's testbench on the same netlists reads the same
+  152.81 mW (runs record signoff-repair-1). No recovery was attempted.
 - The block's VSS drop is 1.722% against 1.8% at sign-off, its thinnest margin (1.660% in
   1.1, 1.615% in 1.0), at `u_drain_tracker.done[1]` in the spine; VDD reads 1.585%.
 - The block's mean clock arrival at sign-off is 484.2 ps at SS, 24.0 ps later than in
