@@ -388,9 +388,9 @@ Memory BIST start
 ~~~~~~~~~~~~~~~~~
 
 A BIST start request (see `Test access port`_) sets ``bist_busy`` in the core cycle in which
-it arrives. BIST sets ``slot_stale`` of its SRAM when the start request arrives. It then
-waits until the loader is idle and no tenant is queued, and runs. Because UPDATE is refused
-meanwhile, the wait ends. Tenants that are draining do not hold it back.
+it arrives. BIST sets ``slot_stale`` of its SRAM one core cycle after it sets ``bist_busy``.
+It then waits until the loader is idle and no tenant is queued, and runs. Because UPDATE is
+refused meanwhile, the wait ends. Tenants that are draining do not hold it back.
 
 A start request that arrives while the core is in reset (until the 70th rising edge of
 ``clk`` after ``rst_n`` rises) is dropped. The tester must then write ``start`` 0 and then 1
