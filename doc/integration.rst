@@ -13,8 +13,8 @@ made it (Runs).
 These notes are at release 1.2. Both levels pass the sign-off command on its RTL, the tile
 with the layout of tile-route-5, rebuilt from an empty build folder with every view byte
 for byte, and the block, on the tile's views, in top-route-10 (signoff-repair-1). The
-outline, pins and bump map are those of release 1.0. Sections that give release 1.0's figures say
-so. The remaining limits are listed under `Known limits`_.
+block's outline, pins and bump map are those of release 1.0. The remaining limits are
+listed under `Known limits`_.
 
 Hand-off views
 --------------
@@ -67,16 +67,17 @@ with the extracted parasitics of that corner. They use the constraints without
 ``SIGNOFF_MODE`` (functional clocks, ``test_mode`` at 0) and with ideal input drivers, so
 that a driving cell on ``clk`` is not counted into every arc.
 
-The GDS of the block contains the tile's layout. In top-route-6 its ``stage_tile`` cell
-holds the same 362,863 shapes and 99 child cells as the tile's own GDS and is placed eight
-times. The SRAM cells are empty (see `Known limits`_).
+The GDS of the block contains the tile's layout. In top-route-10 its ``stage_tile`` cell
+holds the same 392,816 shapes and 124 child cells as the tile's own GDS and is placed eight
+times (KLayout count, runs record signoff-repair-1). The SRAM cells are empty (see `Known
+limits`_).
 
 Pins of the block
 -----------------
 
 Every signal pin lies on the west edge, in bands from north to south, and pins alternate
-between M4 and M6. Positions are the pin centers above the south edge in the abstract of
-top-route-6.
+between M4 and M6. Positions are the pin centers above the south edge in the block's
+abstract, which top-route-10 wrote equal to that of top-route-6.
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +160,7 @@ Pins of the tile
 Inputs lie on the west edge and outputs on the east edge at the same heights, so that
 abutting tiles connect straight across a channel. In the mirrored south row the tile
 receives on its east edge. Positions are the pin centers above the south edge in the
-abstract of tile-route-4.
+tile's abstract of tile-route-5, whose pins are those of tile-route-4.
 
 .. list-table::
    :header-rows: 1
@@ -255,14 +256,12 @@ sessions that write the timing views. Sign-off drives ``clk`` through a BUFx4 an
 
 Arrival, windows and ``axi_clk`` come from the timing view sessions on the final files of
 top-route-10, the sign-off column from the sign-off run of top-route-10 (runs record
-signoff-repair-1). Release 1.1 (top-route-8) read 486.7, 391.8 and 341.6 ps at sign-off,
-and release 1.0 (top-route-6) 460.2, 367.7 and 319.1 ps, so a chip tree balanced to 1.0's
-arrival must be balanced again: the mean arrival at sign-off is 24.0 ps later at SS,
-22.2 ps at TT and 21.0 ps at FF than in 1.0, and within 2.5 ps of 1.1's.
+signoff-repair-1). A chip clock tree balanced to the arrival of an earlier release must be
+balanced again to this table; the release notes give each release's arrival at SS.
 
 Each timing view also states a clock tree path. The block's follows the arrival at the
 tiles' clock pins, which the final stage of top-route-10 put at 291.1 to 307.4 ps at SS with
-the BUFx4 driver and the 5% late derate (282.0 to 291.1 ps in release 1.0). It is not the
+the BUFx4 driver and the 5% late derate. It is not the
 arrival at the block's own registers, which is part of the view's arcs. A chip clock tree
 that balanced the parser and deparser against the clock tree path would clock them 192 to
 213 ps early at SS, so they must be balanced against the arrival in the table above.
@@ -289,9 +288,7 @@ that balanced the parser and deparser against the clock tree path would clock th
      - 155.1
 
 The view figures are rising edges from the committed views of top-route-10 and
-tile-route-5, and the tile's mean comes from the sign-off run of tile-route-5. Release 1.0
-read 223.4 to 267.1 ps (block) and 189.2 to 272.7 ps (tile) at SS, and a tile mean of
-254.7 ps (top-route-6, tile-route-4).
+tile-route-5, and the tile's mean comes from the sign-off run of tile-route-5.
 
 Port budgets
 ------------
@@ -388,10 +385,10 @@ Scan
 
 Sixteen chains run from ``scan_in[k]`` to ``scan_out[k]`` through the spine and all eight
 tiles in pipeline order, with a lockup latch where each chain leaves a tile. The chain
-order files list every flip-flop and whether it inverts. In top-route-6 the chains hold
-2,016 to 2,023 flip-flops each. All sixteen shifted in the project's scan shift simulation
+order files list every flip-flop and whether it inverts. In top-route-10 the chains hold
+2,032 to 2,040 flip-flops each. All sixteen shifted in the project's scan shift simulation
 of the final netlists, and a random load, one capture and the unload matched every one of
-the 32,274 scan flip-flops (own scripts, signoff-clean-1, without delays).
+the 32,532 scan flip-flops (own scripts, signoff-repair-1, without delays).
 
 .. list-table::
    :header-rows: 1
@@ -517,16 +514,13 @@ of the two levels add.
      - 1.722% (12.1 mV)
      - sign-off, top-route-10
 
-Release 1.0 read 0.544% and 0.499% in the tile and 1.777% and 1.615% in the block, and
-release 1.1 0.378%, 0.416%, 1.497% and 1.660%. The tile's layout is 1.1's; its drop moved
-with the testbench's activity. In the sign-off run of 1.2 the block's worst drop on both
-rails lies at a drain tracker register of the spine (``u_drain_tracker.done[1]``), and the
-tile's at the S1 clock tree's buffers and registers near its middle. The project's own
+The block's worst drop at sign-off lies on both rails at a drain tracker register of the
+spine (``u_drain_tracker.done[1]``), and the tile's at the S1 clock tree's buffers and
+registers near its middle. The project's own
 map at 1.25 times full load, with the tile fed where the block's M7 straps cross its pins,
 puts the tile at 0.54% (VDD) and 0.55% (VSS) against 0.75% and the block at 1.72% and 1.76%
 against 2.25%. Summed from the bump to a cell, the worst supply path runs to 1.76% (VSS, a
-top cell) against 3%, and to a tile cell 0.86% (own script, signoff-repair-1; release 1.0:
-1.76%).
+top cell) against 3%, and to a tile cell 0.86% (own script, signoff-repair-1).
 
 Power
 -----
@@ -561,11 +555,8 @@ Power is given at TT from testbench activity, with 2 mW for each active SRAM.
 At full load the eight tiles take 142.2 mW (up to 18.6 mW each), the block's own standard
 cells 6.6 mW and the two SRAMs 4 mW, and the clock network (buffers, inverters and clock
 gates of both levels) 22.5 mW of the whole (own script, signoff-repair-1). In the sign-off
-figure each tile counts with 16.75 mW, the result of its own run. Release 1.1 read
-150.2 mW at full load on the same tile layout, with host accesses one AXI cycle early in
-simulation, and release 1.0
-167.2 mW (5.35 W for 32 blocks), 51.2 mW at quarter load and 9.6 mW idle
-(signoff-clean-1), and 178.3 mW on the workload at sign-off (top-route-6).
+figure each tile counts with 16.75 mW, the result of its own run. The full load misses
+release 1.1's bar of 150.5 mW for one block (README, Open items).
 
 Known limits
 ------------
@@ -573,10 +564,10 @@ Known limits
 * ``fakeram7_256x32`` has no layout in the kit, so its cells in the block's GDS are
   empty. Its timing view is typical only and is used at every corner with a 10% derate,
   so SRAM timing, power and IR drop are estimates.
-* In the block's GDS, 98 of the tile's 99 child cells (kit cells and vias) hold every
-  shape twice. KLayout merges cells of one name when it reads both the kit's GDS and the
-  tile's, and the duplicates lie exactly on top of each other. DRC and LVS of top-route-6
-  passed on this GDS.
+* In the block's GDS, 123 of the tile's 124 child cells (kit cells and vias) hold every
+  shape twice (KLayout count, signoff-repair-1). KLayout merges cells of one name when it reads both the kit's GDS and the
+  tile's, and the duplicates lie exactly on top of each other. Sign-off's DRC and LVS
+  passed on this GDS (signoff-repair-1).
 * The block's timing view has no arcs on the AXI ports (``s_axi_*``, ``update_irq``) and
   on ``scan_in[2:0]``, whose registers run on the AXI clock, nor on ``test_mode``,
   which the views hold at 0. The AXI ports must be timed on the netlist with its SPEF and

@@ -372,18 +372,14 @@ with parasitics estimated from placement at the tile's clock-tree and global-rou
 stages, against release 1.0 at the same stage. The runs table gives the figures (runs
 record tile-power-trials).
 
-The combination was routed. Without the 1.0 tile's dummy loads and its larger repair at
-placement, a few long nets of the routed tile broke the 320 ps slew limit, which the
-tile's ECO now mends on the routed database: every net over 300 ps at SS gets a repeater
-half way to its loads (nets of one or two loads over 40 um) or a stronger driver, the
-changed and moved cells' nets are routed again, and a second threshold swap on the
-extracted parasitics takes back the setup that a longer rerouted net cost (runs record
+The tile's ECO mends slew on the routed database: every net over 300 ps at SS gets a
+repeater half way to its loads (nets of one or two loads over 40 um) or a stronger driver,
+the changed and moved cells' nets are routed again, and a second threshold swap on the
+extracted parasitics takes back the setup that a longer rerouted net costs (runs record
 tile-route-5). The top's ECO repairs setup to an 80 ps margin, so that the block keeps
-release 1.0's setup slack behind the header inputs' hold buffers (runs record
-top-route-7). At the top's hold margin of 5 ps the routed block kept +3.6 ps at FF,
-0.3 ps under release 1.0's +3.9 ps, with the worst paths on the top's own scan and SRAM
-paths; the margin is 10 ps since, which keeps +9.7 ps for 311 more hold buffers, 0.16 mW
-of sign-off power and 9.0 ps of setup slack (runs record top-route-8).
+its setup slack behind the header inputs' hold buffers (runs record top-route-7), and the
+top repairs hold to a margin of 10 ps at the tree and at global routing (runs record
+top-route-8).
 
 Budgets
 -------

@@ -27,7 +27,8 @@ Changes:
 - Flow: the top's sessions and the own scripts read the sequential libraries without the
   condition on one CLK-to-GCLK arc of the clock gates, as sign-off does.
 - Documents: the interface specification closes thirteen outcomes at the ports that it had
-  left open, and the plan's loader rule now matches the RTL.
+  left open and gives the core cycle in which BIST sets ``slot_stale`` as the RTL sets it
+  (Memory BIST start), and the plan's loader rule now matches the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -35,25 +36,41 @@ Changes:
    * - Figure
      - Release 1.1
      - Release 1.2
+   * - Tile setup at SS, hold at FF (sign-off)
+     - +3.5 ps, +8.6 ps
+     - +3.5 ps, +8.6 ps
    * - Block setup at SS, hold at FF (sign-off)
      - +81.9 ps, +9.7 ps
      - +84.6 ps, +10.0 ps
+   * - Flat setup at SS, hold at FF (own script)
+     - +3.5 ps, +8.6 ps
+     - +3.5 ps, +8.6 ps
+   * - Insertion and skew across the hierarchy at SS (own script)
+     - 548.9 ps, 91.9 ps
+     - 547.9 ps, 90.4 ps
+   * - Tile power on the workload (sign-off)
+     - 16.86 mW
+     - 16.75 mW
    * - Block power on the workload (sign-off)
      - 152.31 mW
      - 151.38 mW
    * - Full load, idle, quarter load (own script)
      - 150.24 mW, 5.9%, 27.7%
      - 152.81 mW, 5.8%, 27.6%
+   * - Tile IR drop, VDD and VSS (sign-off)
+     - 0.378%, 0.416%
+     - 0.388%, 0.422%
    * - Block IR drop, VDD and VSS (sign-off)
      - 1.497%, 1.660%
      - 1.585%, 1.722%
+   * - Bump to cell at 1.25 times full load, worst (own script)
+     - 1.67%
+     - 1.76%
    * - Mean arrival of ``clk`` at SS (sign-off)
      - 486.7 ps
      - 484.2 ps
 
-The full load reads 2.3 mW over release 1.1's bar of 150.5 mW with the same tile layout,
-because the workload runs on the chip's AXI timing now; release 1.1's testbench on the
-repaired netlists reads the same figure (README, Open items).
+The full load misses release 1.1's bar of 150.5 mW (README, Open items).
 
 Release 1.1
 -----------
@@ -195,7 +212,8 @@ check can compare, gave SIGNOFF PASS on ``stage_tile`` (29 checks) and on
 require (runs record signoff-clean-1).
 
 Each own script passed on the final netlists of the clean run, and the manifest check
-found every rebuilt view equal to its row. The main figures are in the README.
+found every rebuilt view equal to its row. Its main figures stand beside release 1.1's
+under `Release 1.1`_.
 
 Changes since the first routed pass
 -----------------------------------
@@ -233,7 +251,7 @@ Open items of release 1.0
 -------------------------
 
 ``signoff/pending`` was empty. The limits that the chip team must know are listed in the
-integration notes (Known limits), and the project's own weaknesses in the README: the
-netlist simulations run without delays, the routed ECO stages change thresholds only, four
-mutants survive by reasoning, and the top's VDD drop of 1.777% leaves 0.02 points to the
-1.8% limit.
+integration notes (Known limits), and the project's own weaknesses in the README of that
+release: the netlist simulations run without delays, the routed ECO stages change
+thresholds only, four mutants survive by reasoning, and the top's VDD drop of 1.777%
+leaves 0.02 points to the 1.8% limit.

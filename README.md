@@ -10,109 +10,25 @@ image loader with two 256 x 32 staging SRAMs, the drain tracker, memory BIST and
 
 ![routed top](runs/action_pipeline_routed.png)
 
-## Release 1.2
+## Release
 
-Release 1.2 repairs four defects of release 1.1 at the block's ports. MBIST_CTRL and the
-instruction register are written on the falling edge of `tck` in Update-DR and Update-IR,
-as IEEE 1149.1 requires, so a BIST start is taken while `tck` is stopped. An AXI reset
-pulse that holds no AXI clock edge now keeps every ready and valid at 0 until the readys
-rise. MBIST_STATUS no longer reads `done` 1 with `pass` 0 after a core reset, because
-`pass` crosses to `tck` beside `done` and changes only two core cycles away from it. The
-AXI clock is `clk` passed by a clock gate on every second cycle, so in simulation as in
-the chip the AXI registers take the core registers' values from before a shared edge
-(interface specification, AXI clock). Each repair has a check in the top-level testbench
-that failed on the RTL of release 1.1 and passes now (runs record bench-repair-1). The
-tile is that of release 1.1: its RTL and flow are unchanged, and its build from an empty
-folder gave its abstract and timing views byte for byte. The top was laid out again
-(top-route-10). The outline, pins and bump map are those of release 1.0.
+The current release is 1.2: release 1.1 with four defects at the block's ports repaired,
+in the TAP's update edge, the AXI port's reset, MBIST_STATUS and the AXI clock (release
+notes, Release 1.2). The tile is that of release 1.1, and the block's outline, pins and
+bump map are those of release 1.0.
 
-Both levels give **SIGNOFF PASS** on the repaired RTL with the lock copied again:
-`stage_tile` 29 checks and `action_pipeline` 31 checks, with `lock`, `rebuilt` 4 of 4,
+Both levels give **SIGNOFF PASS** on the RTL of release 1.2 against the locked limits:
+`stage_tile` with 29 checks and `action_pipeline` with 31, `lock`, `rebuilt` 4 of 4,
 `record` and (at the top) `levels` among them, and `signoff/pending` is empty (runs record
-signoff-repair-1). The lock plans 25,000 cells a tile and 14,000 for the top, and the size
-check passes on both levels (22,840 and 3,761 cells after synthesis, at most 1.5 times the
-plan). Every own script passes on the same final files. These runs were made in the working
-tree of commit 37ad59c, whose build folder started empty on a new machine, stage by stage
-rather than as one `make signoff`; no clean clone of this release has been run yet.
+signoff-repair-1). Every own script passes on the same final files. These runs were made
+in the working tree of commit 37ad59c on a build folder that started empty, stage by stage
+rather than as one `make signoff`; no clean clone of this release has been run through
+`make signoff` (Open items).
 
-| Figure | Release 1.1 | Release 1.2 | Bar |
-|---|---|---|---|
-| Tile sign-off power (workload) | 16.86 mW | 16.75 mW | at most 18.08 mW |
-| Block sign-off power (workload) | 152.31 mW | 151.38 mW | at most 160.5 mW |
-| Block full load, own power script | 150.24 mW | 152.81 mW, **over the bar** | at most 150.5 mW |
-| Idle, quarter load (own script) | 5.9%, 27.7% | 5.8%, 27.6% | 15%, 40% |
-| Tile setup at SS / hold at FF (sign-off) | +3.5 / +8.6 ps | +3.5 / +8.6 ps | 0 |
-| Block setup at SS / hold at FF (sign-off) | +81.9 / +9.7 ps | +84.6 / +10.0 ps | 0 |
-| Flat timing, setup / hold (own script) | +3.5 / +8.6 ps | +3.5 / +8.6 ps, every mode | 0 |
-| Insertion, skew across the hierarchy (own script, SS) | 548.9, 91.9 ps | 547.9, 90.4 ps | 595, 100 ps |
-| Tile IR drop, VDD / VSS (sign-off) | 0.378% / 0.416% | 0.388% / 0.422% | 0.6% |
-| Block IR drop, VDD / VSS (sign-off) | 1.497% / 1.660% | 1.585% / 1.722% | 1.8% |
-| Bump to cell at 1.25 times full load (own script) | 1.67% | 1.76% (VSS, top cells) | 3% |
-
-The tile's layout is the same in both releases, so its power and the block's full load
-moved only with the simulated activity. On the repaired netlists host accesses take the
-AXI timing of the chip, the workload run is 62 cycles longer, and in the full-load window
-of the own power script the tiles draw 142.2 mW against 139.6 mW, while the top's cells
-(6.6 mW) and the clock network (22.5 mW) are unchanged. Release 1.1's testbench on the
-repaired netlists gives the same 152.81 mW, so the rise comes from the repaired timing and
-not from the new checks. The full load therefore misses release 1.1's bar of 150.5 mW by
-2.3 mW, and no power recovery was attempted for 1.2 (Open items).
-
-## Release 1.1
-
-Release 1.1 cuts the block's full-load power as a drop-in replacement of release 1.0
-(plan, section Power recovery): the function, the tile's outline and pins, and the block's
-outline, pins and bump map are those of 1.0. It is commit 32d89e0 (build inputs of
-6367446). `make signoff` on a clean clone of that commit, with `build/` linked to an empty
-folder and the lock judged, run from start to end without a pull, gave **SIGNOFF PASS** on
-`stage_tile` and on `action_pipeline`, with `signoff/pending` empty (runs record
-signoff-clean-3). That run was made with `--record`, so its `record` check wrote the
-figures (they came out equal to the committed `runs/signoff.csv`) rather than compared
-them; plain sign-off runs on the same build, which compare, gave **SIGNOFF PASS** on both
-levels as well: `stage_tile` 29 checks and `action_pipeline` 31 checks, with `lock`, `rebuilt` 4 of 4, `record` and (at the top) `levels` among them. The run rebuilt the tile's abstract and three timing views
-byte for byte, and the top's abstract and three timing views likewise.
-
-Release 1.1 was first landed at d2f6c66, whose block kept a hold slack of +3.6 ps at FF,
-0.3 ps under release 1.0's (signoff-clean-2); commit 6367446 raised the top's hold margin
-from 5 to 10 ps and changed nothing else in the flow (top-route-8). The figures below are
-those of the release commit: tile-route-5 for the tile, top-route-8 for the block, and the
-own scripts on both (own-checks-12 and own-checks-13). The own scripts and the manifest
-check, run again in the clean clone on its own build, pass with the same figures
-(signoff-clean-3).
-
-| Figure | Release 1.0 | Release 1.1 | Bar for 1.1 |
-|---|---|---|---|
-| Tile sign-off power (workload) | 20.09 mW | 16.86 mW (-16.1%) | at most 18.08 mW |
-| Block sign-off power (workload) | 178.3 mW | 152.31 mW (-14.6%) | at most 160.5 mW |
-| Block full load, own power script | 167.2 mW | 150.24 mW (-10.1%) | at most 150.5 mW |
-| Idle, quarter load (own script) | 5.7%, 30.6% | 5.9%, 27.7% | 15%, 40% |
-| Tile setup at SS / hold at FF (sign-off) | +0.5 / +7.5 ps | +3.5 / +8.6 ps | at least 1.0's |
-| Block setup at SS / hold at FF (sign-off) | +72.3 / +3.9 ps | +81.9 / +9.7 ps | at least 1.0's |
-| Flat timing, setup / hold (own script) | +0.5 / +4.2 ps | +3.5 / +8.6 ps, every mode | at least 1.0's |
-| Insertion, skew across the hierarchy (own script, SS) | 515.0, 81.0 ps | 548.9, 91.9 ps | 595, 100 ps |
-| SLVT share (own script) | 2.0% | 1.6% | 35% |
-| Tile IR drop, VDD / VSS (sign-off) | 0.544% / 0.499% | 0.378% / 0.416% | 0.6% |
-| Block IR drop, VDD / VSS (sign-off) | 1.777% / 1.615% | 1.497% / 1.660% | 1.8% |
-| Bump to cell at 1.25 times full load (own script) | 1.76% | 1.67% (VSS, top cells) | 3% |
-
-Every power target is met, and no timing or IR bar of 1.0 is given away. The tile's IR
-margin grew from 0.056 to 0.184 points of its 0.6%; the block's VDD margin grew from 0.023
-to 0.303 points, while its VSS margin shrank from 0.185 to 0.140 points, with the worst VSS
-drop now at a BIST register of the spine rather than at a tile. The full load keeps
-0.26 mW under its bar. The release notes are in [doc/release.rst](doc/release.rst).
-
-## Release 1.0
-
-Release 1.0 is commit 5b6291e and builds from it. Its build inputs are those of commit
-decb2ee, on which its clean run was made. Both levels were signed off: the sign-off
-command gave **SIGNOFF PASS** on `stage_tile` (28 checks) and on `action_pipeline` (30
-checks), from `make signoff` on a clean checkout with `build/` linked to an empty folder
-(runs record signoff-clean-1), which rebuilt both levels from synthesis to GDS and
-repeated, file for file, the layouts of tile-route-4 and top-route-6.
-
-The RTL of 1.0 was frozen at commit fb46cba; release 1.1 changes the tile's RTL once, at
-commit 04c67d2, and release 1.2 the top's, at commit 2515fa2 (plan, section RTL freeze). What the chip team needs to place the block is
-in [doc/integration.rst](doc/integration.rst).
+The changes, figures and sign-off runs of each release, 1.0 and 1.1 included, are in the
+release notes ([doc/release.rst](doc/release.rst)). What the chip team needs to place the
+block is in the integration notes ([doc/integration.rst](doc/integration.rst)), and when
+the RTL may change is set in the plan (section RTL freeze).
 
 ## Targets and results
 
@@ -127,7 +43,7 @@ in [doc/integration.rst](doc/integration.rst).
 | Skew | at most 100 ps across the hierarchy | 90.4 ps at SS, 69.7 ps at FF (flat) | own script, signoff-repair-1 |
 | Tile outline | 2:1, 52%, at most 7,100 um2 | 118.8 x 59.4 um (7,057 um2), 55.7% after the ECO | tile-route-5 |
 | Block outline | at most 73,000 um2 | 552.96 x 130.95 um (72,410 um2) | top-route-10 |
-| Cells | tile about 25,000, top about 14,000, 214,000 in all | tile 22,840 synthesized (25,599 placed), top 3,761 (6,900 placed), 211,692 instances in all | tile-route-5, top-route-10 |
+| Cells | tile about 25,000, top about 14,000, 214,000 in all; at most 1.5 times the plan after synthesis (sign-off) | tile 22,840 synthesized (25,599 placed), top 3,761 (6,900 placed), 211,692 instances in all | tile-route-5, top-route-10 |
 | SLVT | at most 35% of instances | 1.6% of 211,692 (the clock trees) | own script, signoff-repair-1 |
 | Full-load power | at most 150.5 mW (release 1.1) | 152.81 mW at TT (estimate), **missed** | own script, signoff-repair-1 |
 | Idle power | at most 15% of full load | 5.8% (8.9 of 152.8 mW at TT, estimate) | own script, signoff-repair-1 |
@@ -144,9 +60,8 @@ Figures marked as estimates rest on the staging SRAM's typical-only view (derate
 for timing) or on its assumed 2 mW while enabled, and every figure of the top rests on the
 tile's abstract and timing views. The own scripts of release 1.2 ran on the final files
 of the tile (the layout of tile-route-5, rebuilt) and of top-route-10 (signoff-repair-1).
-Records of the
-runs are in [runs/runs.rst](runs/runs.rst), and the sign-off figures of the recorded runs in
-[runs/signoff.csv](runs/signoff.csv).
+Records of the runs are in [runs/runs.rst](runs/runs.rst), and the sign-off figures of the
+recorded runs in [runs/signoff.csv](runs/signoff.csv).
 
 ## Layout of the repository
 
@@ -206,21 +121,21 @@ These cover what the sign-off command does not measure (`make own-checks`). Each
 PASS or FAIL, fails on a missing input, and was seen to fail once on a bad input (runs
 records own-check-probes and own-check-probes-2).
 
-Release 1.2's results are in runs record signoff-repair-1 (top-route-10), where every script
-printed PASS; the column below gives release 1.0's.
+Every script printed PASS on the final files of release 1.2 (runs record
+signoff-repair-1); the figures that `Targets and results` gives are not repeated here.
 
-| Script | Checks | Result on signoff-clean-1 (release 1.0) |
+| Script | Checks | Result, signoff-repair-1 |
 |---|---|---|
-| `flat-timing` | setup and hold of both netlists with each tile's SPEF, every mode at SS and FF | PASS in all three modes: register to register setup +0.5 ps at SS, hold +4.2 ps at FF |
-| `clock-tree` | insertion delay (595 ps) and skew (100 ps) over every core-clock flop of both levels | PASS, 515.0 ps and 81.0 ps at SS |
-| `vt-mix` | SLVT share of instances (35%) | PASS, 2.0% |
-| `scan-enable` | the structure behind the functional modes' false path from the lockup latches | PASS, 139 latches reach 139 SI pins, each SE from `scan_en` through buffers |
-| `power` | full load, quarter load and idle at TT from bench activity, 2 mW per enabled SRAM, by tile, top and clock network | PASS, idle 5.7% and quarter load 30.6% of 167.2 mW |
-| `ir-map` | static drop of each level at 1.25 times full load, the top fed at its bumps and the tile at the top's M7 straps, and the sum from bump to cell against 3%, with a map of each level | PASS, tile 0.70% and 0.66% against 0.75%, top 1.76% and 1.55% against 2.25%; bump to cell 1.76% and 1.55% (top cells), 0.98% and 1.00% (tile cells) against 3% |
-| `scan-shift` | a shift through all 16 chains of the final netlists | PASS, all 16 chains (2,016 to 2,023 flops each) |
-| `scan-capture` | a random load through all 16 chains, one capture, and an unload equal to the captured state of every flop | PASS, 32,274 flops loaded, 15,986 changed by the capture, all unloaded as captured |
+| `flat-timing` | setup and hold of both netlists with each tile's SPEF, every mode at SS and FF | PASS in `func`, `shift` and `mbist`; `shift` setup +551.5 ps |
+| `clock-tree` | insertion delay (595 ps) and skew (100 ps) over every core-clock flop of both levels | PASS over 32,538 flops |
+| `vt-mix` | SLVT share of instances (35%) | PASS |
+| `scan-enable` | the structure behind the functional modes' false path from the lockup latches | PASS, 139 latches reach 139 SI pins, each SE from `scan_en` |
+| `power` | full load, quarter load and idle at TT from bench activity, 2 mW per enabled SRAM, by tile, top and clock network | PASS on idle and quarter load; the full load has no bar in the script (Open items) |
+| `ir-map` | static drop of each level at 1.25 times full load, the top fed at its bumps and the tile at the top's M7 straps, and the sum from bump to cell against 3%, with a map of each level | PASS, tile 0.54% VDD and 0.55% VSS against 0.75%, block 1.72% and 1.76% against 2.25% |
+| `scan-shift` | a shift through all 16 chains of the final netlists | PASS |
+| `scan-capture` | a random load through all 16 chains, one capture, and an unload equal to the captured state of every flop | PASS, 16,010 flops changed by the capture, all unloaded as captured |
 | `four-state` | no control output unknown after reset, Icarus | PASS, 0 of 300 idle cycles with an unknown control output, limit 0 |
-| `bist-netlist` | IDCODE and BYPASS through the TAP, March C- on both SRAMs, and a stuck-at and a coupling fault planted in each SRAM's model | PASS, IDCODE 0x15A70001 and BYPASS; March C- passes on both SRAMs, and each planted fault fails its own SRAM only (5 runs) |
+| `bist-netlist` | IDCODE and BYPASS through the TAP, March C- on both SRAMs, and a stuck-at and a coupling fault planted in each SRAM's model | PASS, IDCODE 0x15A70001 and BYPASS (5 runs) |
 | `manifest-check` | every hand-off view rebuilt equals its row in `views/manifest.csv` | PASS, 25 views |
 
 The netlist simulations (scan shift, scan capture, memory BIST, four-state) run without
@@ -232,27 +147,22 @@ on the hierarchical view, as the interface specification sets them.
 
 ## Open items and known weaknesses
 
-- Full-load power: the own power script reads 152.81 mW at TT on release 1.2, 2.3 mW over
-  release 1.1's bar of 150.5 mW (150.24 mW in 1.1). The tile's layout is unchanged and the
-  top's cells and clock network draw what they did; the tiles draw 2.6 mW more in the
-  full-load window, whose workload now runs 62 cycles longer because host accesses take
-  the chip's AXI timing. Release 1.1's testbench on the same netlists reads the same
-  152.81 mW (runs record signoff-repair-1). No recovery was attempted.
-- The block's VSS drop is 1.722% against 1.8% at sign-off, its thinnest margin (1.660% in
-  1.1, 1.615% in 1.0), at `u_drain_tracker.done[1]` in the spine; VDD reads 1.585%.
-- The block's mean clock arrival at sign-off is 484.2 ps at SS, 24.0 ps later than in
-  release 1.0 and 2.5 ps earlier than in 1.1 (integration notes, Clock arrival), so a chip
-  tree balanced to 1.0 must be balanced again.
+- Full-load power: 152.81 mW at TT from the own power script (Targets and results),
+  over release 1.1's bar of 150.5 mW. No power recovery has been attempted for this miss.
+- The block's VSS drop at sign-off leaves the thinnest margin of any limit (Targets and
+  results); its worst point is `u_drain_tracker.done[1]` in the spine.
+- The block's mean clock arrival is not that of release 1.0, so a chip clock tree
+  balanced to release 1.0 must be balanced again (integration notes, Clock arrival).
 - Release 1.2 was signed off in the working tree on a build that started empty, stage by
   stage; a clean clone of its commit has not been run through `make signoff`.
-- Surviving mutants, by reasoning rather than proof. The sign-off of release 1.2 lists
-  three, the same as 1.1's: top draw 11 resets source bits that are undefined after
-  reset, top draw 29 holds the stamping register's data clock gate open (power only), and
-  tile draw 93. Tile draw 93 lets the first edge of a tile reset copy the S0 drain bit into
-  S1, and that edge also clears S0 while S2 is held clear, so the next edge overwrites the
-  copy before anything samples it, because the reset stretcher keeps the core reset high
-  for at least 65 cycles. The tile's own bench is an extra bench and does not count at a
-  release; the main bench alone reaches the mutant and coverage bars of both levels.
+- Surviving mutants, by reasoning rather than proof. The sign-off lists three: top draw 11
+  resets source bits that are undefined after reset, top draw 29 holds the stamping
+  register's data clock gate open (power only), and tile draw 93. Tile draw 93 lets the
+  first edge of a tile reset copy the S0 drain bit into S1, and that edge also clears S0
+  while S2 is held clear, so the next edge overwrites the copy before anything samples it,
+  because the reset stretcher keeps the core reset high for at least 65 cycles. The tile's
+  own bench is an extra bench and does not count at a release; the main bench alone
+  reaches the mutant and coverage bars of both levels.
 - Gaps in the checks of the repair (runs record bench-repair-1): `bist_busy` after a start
   with `tck` stopped is read once, 0.5 us after the update, not to a core-cycle bound; a
   write or read response at a shared edge has no exact check of its own, only the ready
