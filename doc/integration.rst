@@ -260,11 +260,11 @@ signoff-repair-1). A chip clock tree balanced to the arrival of an earlier relea
 balanced again to this table; the release notes give each release's arrival at SS.
 
 Each timing view also states a clock tree path. The block's follows the arrival at the
-tiles' clock pins, which the final stage of top-route-10 put at 291.1 to 307.4 ps at SS with
-the BUFx4 driver and the 5% late derate. It is not the
-arrival at the block's own registers, which is part of the view's arcs. A chip clock tree
-that balanced the parser and deparser against the clock tree path would clock them 192 to
-213 ps early at SS, so they must be balanced against the arrival in the table above.
+tiles' clock pins, which the final stage of top-route-10 put at 291.1 to 307.4 ps at SS
+with the BUFx4 driver and the 5% late derate. It is not the arrival at the block's own
+registers, which is part of the view's arcs. A chip clock tree that balanced the parser
+and deparser against the clock tree path would clock them 192 to 213 ps early at SS, so
+they must be balanced against the arrival in the table above.
 
 .. list-table::
    :header-rows: 1
@@ -516,11 +516,11 @@ of the two levels add.
 
 The block's worst drop at sign-off lies on both rails at a drain tracker register of the
 spine (``u_drain_tracker.done[1]``), and the tile's at the S1 clock tree's buffers and
-registers near its middle. The project's own
-map at 1.25 times full load, with the tile fed where the block's M7 straps cross its pins,
-puts the tile at 0.54% (VDD) and 0.55% (VSS) against 0.75% and the block at 1.72% and 1.76%
-against 2.25%. Summed from the bump to a cell, the worst supply path runs to 1.76% (VSS, a
-top cell) against 3%, and to a tile cell 0.86% (own script, signoff-repair-1).
+registers near its middle. The project's own map at 1.25 times full load, with the tile
+fed where the block's M7 straps cross its pins, puts the tile at 0.54% (VDD) and 0.55%
+(VSS) against 0.75% and the block at 1.72% and 1.76% against 2.25%. Summed from the bump
+to a cell, the worst supply path runs to 1.76% (VSS, a top cell) against 3%, and to a tile
+cell 0.86% (own script, signoff-repair-1).
 
 Power
 -----
@@ -565,9 +565,9 @@ Known limits
   empty. Its timing view is typical only and is used at every corner with a 10% derate,
   so SRAM timing, power and IR drop are estimates.
 * In the block's GDS, 123 of the tile's 124 child cells (kit cells and vias) hold every
-  shape twice (KLayout count, signoff-repair-1). KLayout merges cells of one name when it reads both the kit's GDS and the
-  tile's, and the duplicates lie exactly on top of each other. Sign-off's DRC and LVS
-  passed on this GDS (signoff-repair-1).
+  shape twice (KLayout count, signoff-repair-1). KLayout merges cells of one name when it
+  reads both the kit's GDS and the tile's, and the duplicates lie exactly on top of each
+  other. Sign-off's DRC and LVS passed on this GDS (signoff-repair-1).
 * The block's timing view has no arcs on the AXI ports (``s_axi_*``, ``update_irq``) and
   on ``scan_in[2:0]``, whose registers run on the AXI clock, nor on ``test_mode``,
   which the views hold at 0. The AXI ports must be timed on the netlist with its SPEF and
